@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] constants.tcl]
 
 # corners
 define_corners slow fast
@@ -211,3 +212,4 @@ set bare [unbuffered_ports]
 if {[llength $bare] > 0} {
   error "[llength $bare] ports without a buffer of their own: [lrange $bare 0 9]"
 }
+check_constants eco

@@ -67,19 +67,26 @@ set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($d
 set tap_share [expr {$tap_area / (2.0 * $::env(TAP_DISTANCE) * $row_height)}]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($macro_area * (1.0 - $tap_share) + $cell_area) / ($utilization - $tap_share)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# The outline that integration sees is the die, so the ratio holds for the
+# die: rows are chosen for the core area, and the width follows the die height.
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set ratio [expr {1.0 / $::env(DIE_ASPECT_RATIO)}]
+set linear [expr {$ratio * 2 * $margin_y + 2 * $margin_x}]
+set constant [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $ratio * $constant)) / (2 * $ratio)}]
+set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {round(($ratio * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_tracks
-puts [format "core: %.2f x %.2f um (%.3f mm2, tap share %.4f), die %.2f x %.2f um" \
-  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $tap_share $die_width $die_height]
+puts [format "core: %.2f x %.2f um (%.3f mm2, tap share %.4f), die %.2f x %.2f um, %.4f:1" \
+  $core_width $core_height [expr {$core_width * $core_height / 1e6}] $tap_share $die_width $die_height \
+  [expr {$die_width / $die_height}]]
 
 # reserved met4 tracks
 set met4 [$tech findLayer met4]

@@ -19,7 +19,7 @@ export FAST_LIB_FILES := $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 
 # floorplan
 export CORE_UTILIZATION := 45
-export CORE_ASPECT_RATIO := 0.625
+export DIE_ASPECT_RATIO := 0.625
 export PLACE_SITE := unithd
 export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER := met4
 export PLACE_DENSITY := 0.5
 export MAX_FANOUT := 20
 export MAX_WIRE_LENGTH := 1000
+export TIE_SEPARATION := 1
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # clock tree
@@ -98,7 +99,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(LAYOUT_SCRIP
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) $(PNR) -no_init -threads $(THREADS) -log $(@D)/floorplan.log -exit flow/floorplan.tcl
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/rules.tcl flow/check_design.tcl \
+$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/rules.tcl flow/check_design.tcl flow/constants.tcl \
   flow/report.tcl $(LIB_FILES)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/place.log -exit flow/place.tcl
@@ -117,7 +118,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report.tc
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide $(PNR) -no_init -threads $(THREADS) -log $(@D)/route.log -exit flow/route.tcl
 
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balance.tcl flow/report.tcl flow/rules.tcl \
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balance.tcl flow/constants.tcl flow/report.tcl flow/rules.tcl \
   $(SHIFT_SDC_FILE) $(PRE_GLOBAL_ROUTE_TCL)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
@@ -144,7 +145,7 @@ $(PICTURE): $(BUILD)/place/$(TOP).odb flow/picture.tcl
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-  --utilization $(CORE_UTILIZATION) --aspect-ratio $(CORE_ASPECT_RATIO) --max-layer $(MAX_ROUTING_LAYER)
+  --utilization $(CORE_UTILIZATION) --aspect-ratio $(DIE_ASPECT_RATIO) --max-layer $(MAX_ROUTING_LAYER)
 
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/$(TOP).def $(if $(CELL_AREA_UM2),--cell-area $(CELL_AREA_UM2)) \
@@ -157,6 +158,7 @@ check-floorplan-bad:
 	  cat $(BUILD)/floorplan/bad_case.txt; echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	cat $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAILED: ' $(BUILD)/floorplan/bad_case.txt
+	grep -q '^FAIL die .* more than one site' $(BUILD)/floorplan/bad_case.txt
 
 # the design check must stop on an overlapping macro and an open supply pin
 check-design-bad: $(BUILD)/place/$(TOP).odb

@@ -53,6 +53,10 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 $test_ports
 
+# constant nets
+source [file join [file dirname [info script]] constants.tcl]
+tie_off_constants
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set direct_loads [llength [$scan_enable getITerms]]
 puts "scan_en tree: [llength [repeaters_under $scan_enable]] buffers and inverters, $direct_loads loads on the port's own net"
@@ -65,13 +69,15 @@ detailed_placement
 check_placement -verbose
 
 # setup repair with ideal clocks
+# Removing buffers can take a port's own buffer, so none are removed here.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
 # macros and supplies
 source [file join [file dirname [info script]] check_design.tcl]
+check_constants place
 
 # port buffers
 source [file join [file dirname [info script]] report.tcl]

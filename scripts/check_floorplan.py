@@ -87,7 +87,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="CORE_UTILIZATION")
-    parser.add_argument("--aspect-ratio", type=float, required=True, help="CORE_ASPECT_RATIO")
+    parser.add_argument("--aspect-ratio", type=float, required=True, help="DIE_ASPECT_RATIO")
     parser.add_argument("--max-layer", required=True, help="MAX_ROUTING_LAYER")
     parser.add_argument("--cell-area", type=float, help="cell area that sized the core of a stand-in netlist")
     parser.add_argument("--guides", help="global routing guides")
@@ -97,7 +97,7 @@ def main():
     if args.utilization != UTILIZATION_PCT:
         fail(f"CORE_UTILIZATION is {args.utilization}, target {UTILIZATION_PCT}")
     if abs(1 / args.aspect_ratio - OUTLINE_RATIO) > 0.01:
-        fail(f"CORE_ASPECT_RATIO {args.aspect_ratio} is not {OUTLINE_RATIO}:1")
+        fail(f"DIE_ASPECT_RATIO {args.aspect_ratio} is not {OUTLINE_RATIO}:1")
     if args.max_layer != TOP_SIGNAL_LAYER:
         fail(f"MAX_ROUTING_LAYER is {args.max_layer}, target {TOP_SIGNAL_LAYER}")
 
@@ -135,10 +135,14 @@ def main():
         fail(f"{unplaced} components unplaced")
 
     # outline
-    ratio = core_width / core_height
-    note(f"core {core_width:.2f} x {core_height:.2f} um, {ratio:.3f}:1")
-    if abs(ratio - OUTLINE_RATIO) > 0.02:
-        fail(f"outline {ratio:.3f}:1, target {OUTLINE_RATIO}:1")
+    # the die is what integration sees: its width lies within one site of 1.6 times its height
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    note(f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1; "
+         f"core {core_width:.2f} x {core_height:.2f} um, {core_width / core_height:.3f}:1")
+    if abs(die_width - OUTLINE_RATIO * die_height) > site_width / dbu:
+        fail(f"die {die_width / die_height:.4f}:1, {die_width - OUTLINE_RATIO * die_height:+.2f} um from "
+             f"{OUTLINE_RATIO}:1 in width, more than one site")
 
     # utilization
     area = {"macro": 0.0, "tap": 0.0, "cell": 0.0}

@@ -1,4 +1,4 @@
-# Floorplan that breaks its targets: bank 3 unturned, bank 5 with a reserved
+# Floorplan that breaks its targets: a die of 1.595:1, bank 3 unturned, bank 5 with a reserved
 # met4 track through its pin band, no reserved-track blockages, a met4
 # supply strap on a reserved track, a flop without scan, a padded flop
 # abutted, and pins on the wrong edges and layers.
