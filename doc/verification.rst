@@ -30,7 +30,8 @@ The bench checks:
 * that ``img_valid``, ``img_data`` and ``img_last`` hold while ``img_ready`` is
   low, and that ``img_valid`` is low during core reset;
 * ``fe_det_gate`` and ``fe_laser_trig`` in every cycle once the run state, lock
-  and pattern have been steady for 16 cycles;
+  and pattern have been steady for 16 cycles; a missed sync does not pause
+  this check, because the model counts it as captured in its predicted cycle;
 * every AHB response: OKAY with no wait state, ERROR as two cycles with
   ``ahb_hreadyout`` low in the first, and ``ahb_hreadyout`` low from the third
   hclk edge after ``hresetn`` falls to the fourth edge after it rises;
@@ -112,7 +113,9 @@ Run             Contents                                                        
                 wrapping window, START = END, phases left outside [0, 4P) after
                 one correction, skews of +2P and -2P, two windows matching, a
                 missed sync, and a sync and photon in one cycle with a negative
-                delay.
+                delay. Then, with every laser enabled, syncs missed singly and
+                two in a row, slot 0 among them, with every trigger compared
+                across each gap.
 ``counts``      Two pixels of 66,000 and 33,000 cycles, giving counts from 32,768   R2
                 up to saturation under identity, off-diagonal and negative
                 matrices, including -2.0 and 1.99994. Then four random matrices,
@@ -207,8 +210,18 @@ the netlist it shows the last flop of each chain, and the bench runs on both.
 The bench does not change TRACK.AVG_LOG2 or TRACK.PATTERN_LAST while the
 tracker or a scan is running, does not depend on the slot numbering after a
 lock loss, and does not close lines faster than the stream can send 1,025
-beats each. ``fe_laser_trig`` is not compared for 32 cycles after a missed
-sync, because the prediction from the last two captures of slot 0 leaves open
-whether a missed sync counts (the specification now says that it counts as
-captured when predicted; the bench has not been brought up to that rule).
-Scan shift and gate-level runs are outside this bench.
+beats each. Scan shift and gate-level runs are outside this bench.
+
+Syncs in the bench come at even intervals, so a miss is always seen after its
+predicted cycle has passed. The case in which the next sync shows a miss
+before its prediction fires, which the tracker handles by waiting for the
+prediction, is not run. The specification gives no latency from a line
+marker, commit or run change to a new pattern at ``fe_laser_trig`` and
+``fe_det_gate``, so those outputs are left unchecked for 16 cycles after each
+(the ``status`` run has a marker at which the model expects the new pattern's
+trigger four cycles before the design gives it).
+
+Under the project's own simulator (four states), ``reset_min`` fails with "bank
+0 SRAM written at pixel 2, but no line passed pixel -1" at two cycles, on this
+bench and on the bench before the missed-sync change alike; under Verilator,
+which the sign-off runs, it passes. The cause has not been found.
