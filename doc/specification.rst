@@ -121,8 +121,11 @@ no old line remains. The acknowledge follows.
 Floorplan
 ---------
 
-The outline is 1.6:1, sized so that macros, standard cells with scan, and taps
-fill 45% of the core. The eight macros are turned a quarter and stand in two
+The die, which is the outline that integration sees, is 1.6:1 to within one
+site in width, and the core is sized so that macros, standard cells with scan,
+and taps fill 45% of it. The core keeps margins of ten sites at the west and
+east edges and two rows at the south and north edges, so the core alone is
+slightly wider than 1.6:1. The eight macros are turned a quarter and stand in two
 rows of four. Turned, every met4 signal pin of the macro lies in one of two
 bands 1.06 um wide, 416.54 um apart, and each macro is placed at an x where
 both bands and their access wires clear every reserved met4 track. Their met4
@@ -187,7 +190,19 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands at commit e29add6, with LANES = 12. The floorplan then
-gives a die of 3,180.90 x 1,993.76 um (6,341,951 um2; core 3,171.70 x
-1,982.88 um, 1.6:1) at 45% starting utilization with macros, cells and taps,
-so that the outline can join the limits as a goal on die_area_um2. A later RTL
-change needs a reason from a report, a review or a failing test.
+gives a die of 3,185.50 x 1,991.04 um (6,342,458 um2, 1.5999:1; core 3,176.30 x
+1,980.16 um) at 45% starting utilization with macros, cells and taps, so that
+the outline joins the limits as a goal on die_area_um2 (6,280,000 to
+6,405,000 um2). A later RTL change needs a reason from a report, a review or
+a failing test.
+
+One change followed the freeze, in ``sync_tracker``. Once the bench compared
+``fe_laser_trig`` across missed syncs, the ``phase`` run failed: with syncs
+every two cycles, the slot 2 sync predicted in cycle 1869 was left out, and
+the trigger due at 1877 (1869 plus the eight cycles between the last two
+slot 0 captures) did not come, because a prediction that fired was disarmed
+until a real capture of its slot. A missed slot 0 sync also doubled the next
+sequence length. The tracker now takes the miss from the interval as soon as
+the next sync is at the pins and moves each missed slot's prediction, and the
+slot 0 stamp, on by one sequence, as if the sync had been captured when
+predicted. The design is otherwise unchanged, and LANES stays 12.

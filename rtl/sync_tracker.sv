@@ -270,6 +270,15 @@ module sync_tracker
   logic [7:0] fire_stamp;
   logic       arm;
   logic [3:0] fire;
+  logic [3:0] fired;
+  logic [3:0] miss_seen;
+  logic [3:0] missed_now;
+  logic [3:0] miss_known;
+  logic [3:0] late;
+  logic [3:0] stand_in;
+  logic [3:0] refire;
+  logic [3:0][7:0] next_at;
+  logic       rearm;
 
   assign span_cycles = slot_seen[0] ? (stamp - zero_stamp) : sequence_cycles;
   assign fire_stamp = stamp + span_cycles - 8'd3;
@@ -277,10 +286,37 @@ module sync_tracker
   // a sequence under four cycles cannot be predicted in time
   assign arm = (slot_seen[0] ? zero_seen : sequence_known) && (span_cycles[7:2] != '0);
 
+  // missed syncs
+  // A sync that a later capture shows missed counts as captured in its
+  // predicted cycle. The miss is taken from the interval as soon as the next
+  // sync is at the pins, a cycle ahead of its slot_seen, because with a sync
+  // in every cycle the stand-in's next prediction is due in that cycle.
+  // Usually the missed prediction has fired already, and the stand-in then
+  // moves it on by one sequence; a miss seen before its prediction fires
+  // waits for it.
+  always_comb begin
+    missed_now = '0;
+    if (missed_next != 2'd0) begin
+      missed_now[slot + 2'd1] = 1'b1;
+      if (missed_next == 2'd2) begin
+        missed_now[slot + 2'd2] = 1'b1;
+      end
+    end
+  end
+
+  assign miss_known = (missed_now | miss_seen) & ~slot_seen;
+  assign late = miss_known & fired;
+  assign rearm = sequence_known && (sequence_cycles[7:2] != '0);
+
   // a capture of slot k that is already seen replaces the older prediction
   for (genvar k = 0; k < 4; k++) begin : g_fire
-    assign fire[k] = armed[k] && !slot_seen[k] && (stamp == fire_at[k]);
+    assign next_at[k] = fire_at[k] + sequence_cycles;
+    assign fire[k] = !slot_seen[k] && ((armed[k] && (stamp == fire_at[k])) ||
+                                       (late[k] && rearm && (stamp == next_at[k])));
   end
+
+  assign stand_in = late | (miss_known & fire);
+  assign refire = late & fire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,6 +333,8 @@ module sync_tracker
       for (int k = 0; k < 4; k++) begin
         if (slot_seen[k]) begin
           armed[k] <= arm;
+        end else if (stand_in[k]) begin
+          armed[k] <= rearm && !refire[k];
         end else if (fire[k]) begin
           armed[k] <= 1'b0;
         end
@@ -304,14 +342,31 @@ module sync_tracker
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fired <= '0;
+      miss_seen <= '0;
+    end else if (!tracking) begin
+      fired <= '0;
+      miss_seen <= '0;
+    end else begin
+      fired <= (((fired | fire) & ~stand_in) | refire) & ~slot_seen;
+      miss_seen <= (miss_seen | missed_now) & ~stand_in & ~slot_seen;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_seen[0]) begin
       zero_stamp <= stamp;
       sequence_cycles <= span_cycles;
+    end else if (stand_in[0]) begin
+      zero_stamp <= zero_stamp + sequence_cycles;
     end
     for (int k = 0; k < 4; k++) begin
       if (slot_seen[k]) begin
         fire_at[k] <= fire_stamp;
+      end else if (stand_in[k]) begin
+        fire_at[k] <= next_at[k];
       end
     end
   end
