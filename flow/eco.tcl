@@ -60,6 +60,25 @@ proc design_rule_violations {} {
     + [sta::max_fanout_violation_count]}
 }
 
+# scan_en and test_mode trees
+# Both modes hold these ports by case analysis, which hides their trees'
+# slew from the counts and from repair, while sign-off judges it. The case
+# is lifted for both.
+proc lift_test_ports {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+}
+
+proc hold_test_ports {} {
+  set_mode shift
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_mode func
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 set block [ord::get_db_block]
 set heads [read_clock_heads $::env(CLOCK_HEADS)]
 set antennas [check_antennas]
@@ -74,7 +93,9 @@ set targets [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_short [expr {[worst_slack max] < $::env(SETUP_SLACK_MARGIN)}]
   set hold_short [expr {[worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
+  lift_test_ports
   set rules_broken [expr {[design_rule_violations] > 0}]
+  hold_test_ports
   set before [dict create]
   set status [dict create]
   foreach inst [$block getInsts] {
@@ -100,12 +121,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     lappend ::clock_trunk_nets $net
   }
   puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
-  if {[llength $delays] == 0 && [llength $touched] == 0 && !$setup_short && !$hold_short && !$rules_broken && $antennas == 0} {
+  if {$round > 1 && [llength $delays] == 0 && [llength $touched] == 0 && !$setup_short && !$hold_short && !$rules_broken && $antennas == 0} {
     global_route -end_incremental
     break
   }
-  if {$rules_broken} {
-    repair_design
+  # The first round repairs design rules with a 20% margin on the routed
+  # wires, because the test-port trees are judged here for the first time
+  # since the clock tree stage, and the margin covers the difference between
+  # this extraction and sign-off's.
+  if {$rules_broken || $round == 1} {
+    lift_test_ports
+    repair_design -slew_margin 20 -cap_margin 20
+    hold_test_ports
   }
   if {$setup_short} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
