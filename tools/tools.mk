@@ -44,6 +44,9 @@ early: $(BUILD)/place/$(TOP).odb
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early-synth
 
+# router setting for the hand-off timing views
+export HANDOFF_VIEW_TCL := tools/handoff_view.tcl
+
 # router hook: holds the clock trunks to met3 and met4
 export PRE_GLOBAL_ROUTE_TCL := tools/route_hooks.tcl
 
