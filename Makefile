@@ -13,6 +13,7 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
