@@ -1,31 +1,3 @@
-# timing view of one corner
-# Each corner's Liberty view is written in a session of its own, because with
-# several corners loaded a view takes the slow clock-to-output. The
-# constraints are read without set_driving_cell, whose clock port driver
-# would otherwise be counted into every arc of the view.
-if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
-  set corner $::env(VIEW_CORNER)
-  read_liberty $::env(LIBERTY_DIR)/sky130_fd_sc_hd__$corner.lib
-  read_liberty $::env(SRAM_LIB)
-  read_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
-
-  set channel [open $::env(SDC_FILE) r]
-  set constraints [read $channel]
-  close $channel
-  regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
-  set view_sdc $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_view.sdc
-  set channel [open $view_sdc w]
-  puts -nonewline $channel $constraints
-  close $channel
-
-  set ::clock_tree_built 1
-  read_sdc $view_sdc
-  read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.spef
-  write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-  exit
-}
-
 source [file join [file dirname [info script]] report.tcl]
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -124,7 +96,7 @@ global_connect
 check_placement -verbose
 drt::check_drc -output_file $::env(RESULTS_DIR)/drc.rpt
 
-# final database and hand-off views
+# final database, netlist, constraints and abstract
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \

@@ -91,7 +91,7 @@ grt: $(BUILD)/grt/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
-final: $(BUILD)/final/$(TOP).odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).lib)
+final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 picture: $(PICTURE)
 
@@ -123,14 +123,10 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balan
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
 
-# final database, DEF, netlist, constraints, parasitics and abstract
+# final database, DEF, netlist, constraints, parasitics and abstract; make handoff writes the timing views
 $(BUILD)/final/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/finish.tcl flow/report.tcl flow/rules.tcl
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/finish.log -exit flow/finish.tcl
-
-# one timing view of the block for each corner, each in a session of its own
-$(BUILD)/final/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/finish.tcl
-	RESULTS_DIR=$(@D) VIEW_CORNER=$* $(PNR) -no_init -threads $(THREADS) -log $(@D)/view_$*.log -exit flow/finish.tcl
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/$(TOP).def -rd out=$@ -rd top=$(TOP) \
