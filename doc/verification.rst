@@ -221,7 +221,14 @@ marker, commit or run change to a new pattern at ``fe_laser_trig`` and
 (the ``status`` run has a marker at which the model expects the new pattern's
 trigger four cycles before the design gives it).
 
-Under the project's own simulator (four states), ``reset_min`` fails with "bank
-0 SRAM written at pixel 2, but no line passed pixel -1" at two cycles, on this
-bench and on the bench before the missed-sync change alike; under Verilator,
-which the sign-off runs, it passes. The cause has not been found.
+The bench sets its own time unit (1 ns) and precision (1 ps), so that its
+clocks are the same in any simulator; without it, one simulator's default of
+1 ns precision rounded clk_core to 12 ns and let ``core_rst_n`` fall on a
+clk_core edge. At such an edge the SRAM still takes the write that was
+selected before the reset, and the bench accepts it, as it already did for
+the port checks. No bench run places a reset edge exactly on a clock edge
+since then. The bench ends with ``$finish`` also when checks failed, so only
+the "BENCH FAIL" lines in its log, which the sign-off reads, show a failure.
+Calls of ``$urandom`` in the clocked generators follow the simulator's own
+seed, not ``+seed``, so a run is repeated only in the same simulator with the
+same seed.
