@@ -134,6 +134,9 @@ close $channel
 read_guides $::env(RESULTS_DIR)/merged.guide
 puts "trunk guides: [dict size $trunk_guides] nets"
 
+# via stacks over the trunk pins
+add_trunk_pin_access [dict keys $trunk_guides]
+
 # detailed route
 detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
