@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] constants.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
 
 # corners
 define_corners slow fast
@@ -79,6 +80,48 @@ proc hold_test_ports {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+proc tree_nets {net} {
+  global repeater_pattern inverter_pattern
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || (![regexp $repeater_pattern $name] && ![regexp $inverter_pattern $name])} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Only the test-port trees get the margin: on other long nets, such as the
+# SRAM write data, extra buffers left long met4 wires into macro pins that
+# sign-off's antenna check failed.
+proc repair_test_port_trees {} {
+  set block [ord::get_db_block]
+  set tree [dict create]
+  foreach port {scan_en test_mode} {
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+      dict set tree [$net getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $tree [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "test-port trees: [dict size $tree] nets repaired with a 20% margin"
+}
+
 set block [ord::get_db_block]
 set heads [read_clock_heads $::env(CLOCK_HEADS)]
 set antennas [check_antennas]
@@ -125,13 +168,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     global_route -end_incremental
     break
   }
-  # The first round repairs design rules with a 20% margin on the routed
-  # wires, because the test-port trees are judged here for the first time
-  # since the clock tree stage, and the margin covers the difference between
-  # this extraction and sign-off's.
+  # The first round repairs the test-port trees with a 20% margin on the
+  # routed wires, because they are judged here for the first time since the
+  # clock tree stage, and the margin covers the difference between this
+  # extraction and sign-off's.
   if {$rules_broken || $round == 1} {
     lift_test_ports
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design
+    repair_test_port_trees
     hold_test_ports
   }
   if {$setup_short} {
@@ -240,3 +284,4 @@ if {[llength $bare] > 0} {
   error "[llength $bare] ports without a buffer of their own: [lrange $bare 0 9]"
 }
 check_constants eco
+check_macro_inputs eco
