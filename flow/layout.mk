@@ -34,6 +34,8 @@ export PLACE_DENSITY := 0.5
 export MAX_FANOUT := 20
 export MAX_WIRE_LENGTH := 1000
 export TIE_SEPARATION := 1
+export MACRO_INPUT_REACH := 20
+export MACRO_INPUT_BUFFER := sky130_fd_sc_hd__buf_2
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # clock tree
@@ -99,7 +101,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(LAYOUT_SCRIP
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) $(PNR) -no_init -threads $(THREADS) -log $(@D)/floorplan.log -exit flow/floorplan.tcl
 
-$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/rules.tcl flow/check_design.tcl flow/constants.tcl \
+$(BUILD)/place/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/rules.tcl flow/check_design.tcl flow/constants.tcl flow/macro_pins.tcl \
   flow/report.tcl $(LIB_FILES)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/place.log -exit flow/place.tcl
@@ -118,7 +120,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report.tc
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide $(PNR) -no_init -threads $(THREADS) -log $(@D)/route.log -exit flow/route.tcl
 
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balance.tcl flow/constants.tcl flow/report.tcl flow/rules.tcl \
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balance.tcl flow/constants.tcl flow/macro_pins.tcl flow/report.tcl flow/rules.tcl \
   $(SHIFT_SDC_FILE) $(PRE_GLOBAL_ROUTE_TCL)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl

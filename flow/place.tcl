@@ -57,6 +57,10 @@ set_case_analysis 0 $test_ports
 source [file join [file dirname [info script]] constants.tcl]
 tie_off_constants
 
+# SRAM inputs
+source [file join [file dirname [info script]] macro_pins.tcl]
+buffer_macro_inputs
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set direct_loads [llength [$scan_enable getITerms]]
 puts "scan_en tree: [llength [repeaters_under $scan_enable]] buffers and inverters, $direct_loads loads on the port's own net"
@@ -78,6 +82,7 @@ check_placement -verbose
 # macros and supplies
 source [file join [file dirname [info script]] check_design.tcl]
 check_constants place
+check_macro_inputs place
 
 # port buffers
 source [file join [file dirname [info script]] report.tcl]
