@@ -84,8 +84,9 @@ GDS_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
 LAYOUT_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/rules.tcl flow/scan_swap.tcl
 PICTURE ?= $(BUILD)/place/$(TOP).png
+ROUTED_PICTURE ?= $(BUILD)/final/$(TOP).png
 
-.PHONY: floorplan place grt cts route eco final gds picture check-floorplan check-floorplan-bad check-design-bad
+.PHONY: floorplan place grt cts route eco final gds picture routed-picture check-floorplan check-floorplan-bad check-design-bad
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
@@ -96,6 +97,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 $(BUILD)/floorplan/$(TOP).odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(LAYOUT_SCRIPTS) $(ADDITIONAL_LEFS) $(LIB_FILES)
 	mkdir -p $(@D)
@@ -139,7 +141,12 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 $(PICTURE): $(BUILD)/place/$(TOP).odb flow/picture.tcl
 	mkdir -p $(@D)
 	INPUT_DEF=$(BUILD)/place/$(TOP).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(THREADS) -log $(BUILD)/place/picture.log -exit flow/picture.tcl
+	  PICTURE_WIDTH=2000 openroad -no_init -no_splash -threads $(THREADS) -log $(BUILD)/place/picture.log -exit flow/picture.tcl
+
+# the routed block, small enough to commit
+$(ROUTED_PICTURE): $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	INPUT_DEF=$(BUILD)/final/$(TOP).def PICTURE=$(abspath $@) PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -log $(BUILD)/final/picture.log -exit flow/picture.tcl
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \

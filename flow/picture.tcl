@@ -5,8 +5,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(INPUT_DEF)
 
-# cells and macros, without wires, blockages and taps
-save_image -width 2000 \
+# cells, macros and signal wires, without supplies, blockages and taps
+save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Blockages/* false} \
   -display_option {Instances/Physical/* false} \
