@@ -1,69 +1,209 @@
 Integration notes
 =================
 
-``mallet_pie`` is handed to chip integration as one hardened level. The views
-are built by ``make gds`` and ``make signoff`` into ``build/final``: the GDS
-with the SRAMs' own GDS merged, the routed netlist, the functional SDC, SPEF
-for each corner, the LEF abstract and a Liberty view for each corner. None of
-them is committed; each is rebuilt from the repository.
+``mallet_pie`` is handed to chip integration as one hardened block in
+sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
+final database and the last sign-off run of the same layout, and lists them
+in ``build/handoff/MANIFEST.rst``. None of them is committed. The figures
+below are from the release run, the closing run of commit 7df6ba5 (runs/signoff_closing.rst).
+
+Views
+-----
+
+=================================  ===========================================
+File                               Contents
+=================================  ===========================================
+``mallet_pie.gds``                 layout, with the SRAMs' own GDS merged
+``mallet_pie.lef``                 abstract: outline, pins, obstructions
+``mallet_pie_<corner>.lib``        timing view at ss_100C_1v60, tt_025C_1v80
+                                   and ff_n40C_1v95, functional mode
+``mallet_pie.v``                   routed netlist without fill, decap or taps
+``mallet_pie_lvs.v``               power-aware netlist used for LVS
+``mallet_pie_<corner>.spef``       parasitics of the sign-off extraction at
+                                   each corner
+``mallet_pie_func.sdc``,           constraints of both modes as written from
+``mallet_pie_shift.sdc``           the final database
+``rules_report.py``,               the product rules script and its report on
+``rules_report.txt``               the routed block
+=================================  ===========================================
+
+Each view is read back once by the open tools before the folder is complete.
+The LEF and each Liberty view are linked in a parent netlist that instantiates
+the block, and their pins must agree with the netlist's ports. The routed
+netlist with its SPEF and SDC is timed in OpenSTA at ss and ff in both modes,
+and its worst setup and hold must agree with the sign-off's within 10 ps.
+Each port arc of a Liberty view (setup and hold at inputs, clock-to-output
+at outputs) must agree with the flat timing of the netlist and SPEF at that
+corner within 10 ps or 0.25% of the arc, whichever is larger.
+
+The timing views cover functional mode only. Their setup and hold arcs
+include the block's 5% on-chip-variation derate, and their clock-to-output
+arcs carry none, so the parent puts its own derate on the block's delay arcs
+but not on its checks.
 
 Outline and supplies
 --------------------
 
-The die is 3,180.90 x 1,993.76 um (6,341,951 um2) and the core 3,171.70 x
-1,982.88 um, 1.6:1, from the layout of the run recorded in runs/signoff.csv.
-The supplies are VDD and VSS. Their pins are the met5 straps that run east
-to west across the block; the block uses met1 to met4 for signals, and met4
-and met5 for its grid. A parent grid reaches the block on met5.
+The origin is the lower left corner of the die. The die is 3,185.50 x
+1,991.04 um (6,342,458 um2, 1.5999:1), and the core 3,176.30 x 1,980.16 um,
+starting at (4.60, 5.44).
+
+The supplies are VDD (1.8 V) and VSS. Their pins are the block's met5 straps,
+which run east to west across the core (x = 4.60 to 3,180.90 um): 40 VDD and
+38 VSS straps. Most are 1.6 um wide on a 54.4 um pitch for each net, VDD from
+y = 19.04 um and VSS from y = 46.24 um (centres). Straps 1.74 um wide lie
+over the SRAM supply stripes, VDD at y = 103.03, 774.87, 1,186.33 and
+1,858.17 um and VSS at 99.63, 778.27, 1,182.93 and 1,861.57 um. A parent
+grid joins them on met5, with straps at the same y that continue the
+block's straps past its west and east edges or lie over them. The block uses
+met1 to met4 for signals and met4 and met5 for its grid, so a parent routes
+over it only on met5 and on the reserved met4 tracks.
 
 Pins
 ----
 
-=========  =====  ==================================================
-Edge       Layer  Ports
-=========  =====  ==================================================
-west       met3   fe_, at mid height
-east       met3   img_, at mid height
-north      met4   ahb_, clk_core, hclk, core_rst_n, hresetn above the
-                  corridor; beam_ above the west region
-south      met4   scan_en, test_mode, scan_in, scan_out
-=========  =====  ==================================================
+Pin centres are given. Pins on the west and east edges are met3 rectangles
+1.0 um deep; pins on the north and south edges are met4 rectangles 0.3 um
+wide and 1.0 um deep.
 
-No met4 pin lies on a reserved track.
+===================  =====  =====  ========================================
+Ports                Edge   Layer  Position (um)
+===================  =====  =====  ========================================
+fe_det_gate[3:0]     west   met3   y = 904.74 to 908.82
+fe_laser_trig[3:0]   west   met3   y = 910.18 to 914.26
+fe_photon_time[95:0] west   met3   y = 915.62 to 1,044.82
+fe_photon_valid[3:0] west   met3   y = 1,046.18 to 1,050.26
+fe_sync_time[23:0]   west   met3   y = 1,051.62 to 1,082.90
+fe_sync_valid        west   met3   y = 1,084.26
+img_data[63:0]       east   met3   y = 949.62 to 1,035.30
+img_last             east   met3   y = 1,036.66
+img_ready            east   met3   y = 1,038.02
+img_valid            east   met3   y = 1,039.38
+beam_line            north  met4   x = 300.38
+beam_pixel           north  met4   x = 301.30
+ahb_haddr[11:0]      north  met4   x = 1,537.78 to 1,551.58
+ahb_hrdata[31:0]     north  met4   x = 1,552.50 to 1,595.74
+hclk                 north  met4   x = 1,591.14
+hresetn              north  met4   x = 1,592.06
+clk_core             north  met4   x = 1,592.98
+core_rst_n           north  met4   x = 1,594.82
+ahb_hready           north  met4   x = 1,596.66
+ahb_hreadyout        north  met4   x = 1,598.50
+ahb_hresp            north  met4   x = 1,599.42
+ahb_hsel             north  met4   x = 1,600.34
+ahb_hsize[2:0]       north  met4   x = 1,602.18 to 1,604.02
+ahb_htrans[1:0]      north  met4   x = 1,605.86 to 1,606.78
+ahb_hwdata[31:0]     north  met4   x = 1,607.70 to 1,646.34
+ahb_hwrite           north  met4   x = 1,647.26
+scan_en              south  met4   x = 1,581.02
+scan_in[7:0]         south  met4   x = 1,581.94 to 1,591.14
+scan_out[7:0]        south  met4   x = 1,592.06 to 1,600.34
+test_mode            south  met4   x = 1,602.18
+===================  =====  =====  ========================================
+
+The north pins share the stretch above the corridor with the clock and reset
+pins, so the ranges of ``ahb_hrdata`` and the clock pins interleave. No met4
+pin lies on a reserved track. Every port other than the two clock ports meets
+exactly one buffer inside the block.
 
 Reserved met4 tracks
 --------------------
 
-Every fourth met4 track from the west edge, at x = 0.46 + 3.68k um, is kept
-free of block wire for the chip's feedthroughs: 865 tracks in all. The eight
-SRAMs stand in four columns and fill the tracks above them with their own met4,
-so 452 tracks (113 under each column) cannot carry a feedthrough. The other
-413 are free from the south edge to the north edge:
+Every fourth met4 track, at x = 0.46 + 3.68k um, is kept free of block wire
+for the chip's feedthroughs: 866 tracks. The eight SRAMs stand in four columns
+that span y = 97.40 to 780.48 and 1,180.70 to 1,863.78 um and carry their own
+met4, so 452 tracks (113 under each column) cannot carry a feedthrough from
+edge to edge. The other 414 are free from the south edge to the north edge:
 
 =====================  ======
 x range (um)           Tracks
 =====================  ======
 0.46 to 596.62         163
-1,016.14 to 1,111.82   27
-1,531.34 to 1,649.10   33
-2,068.62 to 2,164.30   27
-2,583.82 to 3,179.98   163
+1,016.14 to 1,115.50   28
+1,535.02 to 1,652.78   33
+2,072.30 to 2,167.98   27
+2,587.50 to 3,183.66   163
 =====================  ======
 
-The macro columns lie at x = 598.11, 1,113.31, 1,650.59 and 2,165.79 um, each
-416.54 um wide. The rules report on the routed block lists any block wire on
-these tracks.
+The macro columns start at x = 598.11, 1,116.99, 1,654.27 and 2,169.47 um and
+are 416.54 um wide. Between the two macro rows (y = 780.48 to 1,180.70 um)
+and above and below them, all 866 tracks are free of block wire. The rules
+report on the routed block lists any block wire on a reserved track (none in
+the release run).
 
 Timing at the boundary
 ----------------------
 
-Budgets count from the mean clock arrival at the port registers: 8.1 ns in
-and out on the west edge, 5.6 ns on the image stream, 11 ns of 20 on the AHB
-and 5.0 ns on the beam markers. The clk_core tree's insertion delay is about
-3.35 ns at ss 1.60 V 100 C and 1.24 ns at ff -40 C 1.95 V, so a parent that
-balances to the block's port registers uses those figures. Every port meets one
-buffer inside the block.
+Port budgets count from the mean clock arrival at the port registers of the
+port's clock:
 
-The two clocks are asynchronous. In shift mode both clock ports are driven
-from the tester's one 25 MHz clock, and ``test_mode`` bypasses both reset
-synchronizers.
+=========================  ==========  ===================================
+Ports                      Clock       Input and output delay
+=========================  ==========  ===================================
+``fe_`` (west)             clk_core    8.1 ns of 12.5 ns
+``img_`` (east)            clk_core    5.6 ns of 12.5 ns
+``ahb_`` (north)           hclk        11.0 ns of 20 ns
+``beam_`` (north, inputs)  clk_core    5.0 ns of 12.5 ns
+scan ports, shift mode     both        20 ns of 40 ns
+=========================  ==========  ===================================
+
+The budgets are taken from the mean clock arrival at the port registers,
+which the sign-off measured in the release run. A parent that balances its
+own registers to the block's uses these figures:
+
+============================  ========  ========  ========
+Clock arrival (ns)            ss        tt        ff
+============================  ========  ========  ========
+clk_core, port registers      3.050     1.726     1.152
+hclk, port registers          3.647     2.011     1.329
+clk_core insertion, latest    3.499     1.947     1.308
+clk_core skew                 0.468     0.253     0.184
+============================  ========  ========  ========
+
+Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The insertion delay
+of clk_core is at its limit of 3.5 ns at ss, with 1 ps to spare.
+
+The two clocks are asynchronous in functional mode; every crossing goes
+through a synchronizer or is held by a handshake (Specification, Clocks,
+resets and modes).
+
+Shift mode
+----------
+
+In shift mode both clock ports are driven from the tester's one 25 MHz clock
+(40 ns), ``test_mode`` is 1, which bypasses both reset synchronizers and
+deselects the SRAMs, and ``scan_en`` is 1. Eight chains run from
+``scan_in[k]`` to ``scan_out[k]``, seven of 1,321 flops and one of 1,322,
+with one lockup latch where a chain passes from the hclk flops to the clk_core flops.
+In functional mode ``test_mode`` and ``scan_en`` are held at 0 by the parent.
+
+Power and IR drop
+-----------------
+
+At the bench's sustained workload (one photon a channel a cycle, all four
+channels) the block takes 128.5 mW at the typical corner with extracted
+parasitics: 83.5 mW in the eight SRAMs, 17.0 mW in the clock network and the
+rest in the logic. Each SRAM is counted at 10.44 mW, its typical view's
+4.44 mW at the workload plus 6.0 mW that the limits add to each SRAM, which
+is above the specification's 6 mW at full activity. The static IR drop at
+that power is 0.606 mV (0.034% of 1.8 V) on the worst rail, with every met5
+supply pin taken as a feed. The chip's own feed points and grid add to this
+drop, and the 2% limit is shared between the block and the chip.
+
+Estimates from the typical-only SRAM view
+-----------------------------------------
+
+The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
+every corner from that view with twice the cells' derate (10%), so every path
+to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
+the IR-drop analysis are estimates.
+
+Not signed off
+--------------
+
+The sign-off command passes on the release run, but the block is not signed
+off, because the project's rules report fails product rule 1: 503 met1 and
+met2 shapes of clock-trunk nets lie just outside the cell whose pin they
+reach (128 um of met1 and 727 um of met2, against 125 mm of trunk on met3 and
+met4). No block wire lies on a reserved track, and every padded cell keeps
+its padding. The run record gives the attempts.

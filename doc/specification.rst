@@ -186,6 +186,27 @@ Product rules
    reserved: outside the macro outlines it is a routing blockage, and no block
    wire or pin lies on it.
 
+Layout measures
+---------------
+
+Four measures of the layout flow follow from sign-off findings:
+
+* Every constant pin has a tie cell of its own beside it, and no buffer or
+  inverter carries a constant. A constant that repair had buffered across the
+  die left an inverter input at 1.08 ns of slew, which repair never sees. The
+  place and ECO stages stop if a repeater has a constant input.
+* Every SRAM input driven from more than 20 um gets a
+  ``sky130_fd_sc_hd__buf_2`` beside the pin, so that only a short stub of
+  met4 reaches the pin. The SRAM pins are on met4, and the sign-off's antenna
+  check gives a met4 run that ends on one no credit for the driver's
+  diffusion, so about 14 um of met4 already breaks the side-area ratio at
+  the pin's 0.06 um2 of gate.
+* Before detailed routing each clock-trunk pin gets a via stack from li1 to
+  met3 over the pin, on tracks inside the cell (product rule 1).
+* The ``scan_en`` and ``test_mode`` trees are held by case analysis in both
+  modes, so the ECO lifts the case and repairs them on routed wires with a
+  20% margin on slew and capacitance.
+
 RTL freeze
 ----------
 
@@ -205,4 +226,16 @@ until a real capture of its slot. A missed slot 0 sync also doubled the next
 sequence length. The tracker now takes the miss from the interval as soon as
 the next sync is at the pins and moves each missed slot's prediction, and the
 slot 0 stamp, on by one sequence, as if the sync had been captured when
-predicted. The design is otherwise unchanged, and LANES stays 12.
+predicted (commit 3733479). The design is otherwise unchanged, and LANES
+stays 12.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7df6ba5: the RTL of the freeze with the tracker change
+above, and the layout flow that the release run rebuilt from a clean checkout
+to GDS and the hand-off views. That run passed the sign-off command (SIGNOFF
+PASS, 29 checks), the clock, scan-shift and four-state checks, and the
+hand-off read-back. The rules report failed product rule 1 on 503 pin-access
+shapes of clock-trunk nets, so the block is released without being signed
+off (Integration notes, Not signed off).

@@ -89,3 +89,23 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
+   * - third whole sign-off, working build
+     - 93344ff, layout of d9e1f3b
+     - GDS, sign-off
+     - +1.177
+     - 0
+     -
+     - +0.067 (ff)
+     - 0
+     - 0
+     - 46.5%
+   * - closing run and release 1.0, clean checkout (signoff_closing.rst)
+     - 7df6ba5
+     - GDS, sign-off, hand-off
+     - +0.978
+     - 0
+     -
+     - +0.114 (ff)
+     - 0
+     - 0
+     - 46.5%
