@@ -5,7 +5,7 @@ Integration notes
 sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
 final database and the last sign-off run of the same layout, and lists them
 in ``build/handoff/MANIFEST.rst``. None of them is committed. The figures
-below are from the release run, the closing run of commit 7df6ba5 (runs/signoff_closing.rst).
+below are from the release run at commit 421019d (runs/signoff_closing.rst).
 
 Views
 -----
@@ -68,40 +68,40 @@ Pin centres are given. Pins on the west and east edges are met3 rectangles
 1.0 um deep; pins on the north and south edges are met4 rectangles 0.3 um
 wide and 1.0 um deep.
 
-===================  =====  =====  ========================================
-Ports                Edge   Layer  Position (um)
-===================  =====  =====  ========================================
-fe_det_gate[3:0]     west   met3   y = 904.74 to 908.82
-fe_laser_trig[3:0]   west   met3   y = 910.18 to 914.26
-fe_photon_time[95:0] west   met3   y = 915.62 to 1,044.82
-fe_photon_valid[3:0] west   met3   y = 1,046.18 to 1,050.26
-fe_sync_time[23:0]   west   met3   y = 1,051.62 to 1,082.90
-fe_sync_valid        west   met3   y = 1,084.26
-img_data[63:0]       east   met3   y = 949.62 to 1,035.30
-img_last             east   met3   y = 1,036.66
-img_ready            east   met3   y = 1,038.02
-img_valid            east   met3   y = 1,039.38
-beam_line            north  met4   x = 300.38
-beam_pixel           north  met4   x = 301.30
-ahb_haddr[11:0]      north  met4   x = 1,537.78 to 1,551.58
-ahb_hrdata[31:0]     north  met4   x = 1,552.50 to 1,595.74
-hclk                 north  met4   x = 1,591.14
-hresetn              north  met4   x = 1,592.06
-clk_core             north  met4   x = 1,592.98
-core_rst_n           north  met4   x = 1,594.82
-ahb_hready           north  met4   x = 1,596.66
-ahb_hreadyout        north  met4   x = 1,598.50
-ahb_hresp            north  met4   x = 1,599.42
-ahb_hsel             north  met4   x = 1,600.34
-ahb_hsize[2:0]       north  met4   x = 1,602.18 to 1,604.02
-ahb_htrans[1:0]      north  met4   x = 1,605.86 to 1,606.78
-ahb_hwdata[31:0]     north  met4   x = 1,607.70 to 1,646.34
-ahb_hwrite           north  met4   x = 1,647.26
-scan_en              south  met4   x = 1,581.02
-scan_in[7:0]         south  met4   x = 1,581.94 to 1,591.14
-scan_out[7:0]        south  met4   x = 1,592.06 to 1,600.34
-test_mode            south  met4   x = 1,602.18
-===================  =====  =====  ========================================
+====================  =====  =====  ========================================
+Ports                 Edge   Layer  Position (um)
+====================  =====  =====  ========================================
+fe_det_gate[3:0]      west   met3   y = 904.74 to 908.82
+fe_laser_trig[3:0]    west   met3   y = 910.18 to 914.26
+fe_photon_time[95:0]  west   met3   y = 915.62 to 1,044.82
+fe_photon_valid[3:0]  west   met3   y = 1,046.18 to 1,050.26
+fe_sync_time[23:0]    west   met3   y = 1,051.62 to 1,082.90
+fe_sync_valid         west   met3   y = 1,084.26
+img_data[63:0]        east   met3   y = 949.62 to 1,035.30
+img_last              east   met3   y = 1,036.66
+img_ready             east   met3   y = 1,038.02
+img_valid             east   met3   y = 1,039.38
+beam_line             north  met4   x = 300.38
+beam_pixel            north  met4   x = 301.30
+ahb_haddr[11:0]       north  met4   x = 1,537.78 to 1,551.58
+ahb_hrdata[31:0]      north  met4   x = 1,552.50 to 1,595.74
+hclk                  north  met4   x = 1,591.14
+hresetn               north  met4   x = 1,592.06
+clk_core              north  met4   x = 1,592.98
+core_rst_n            north  met4   x = 1,594.82
+ahb_hready            north  met4   x = 1,596.66
+ahb_hreadyout         north  met4   x = 1,598.50
+ahb_hresp             north  met4   x = 1,599.42
+ahb_hsel              north  met4   x = 1,600.34
+ahb_hsize[2:0]        north  met4   x = 1,602.18 to 1,604.02
+ahb_htrans[1:0]       north  met4   x = 1,605.86 to 1,606.78
+ahb_hwdata[31:0]      north  met4   x = 1,607.70 to 1,646.34
+ahb_hwrite            north  met4   x = 1,647.26
+scan_en               south  met4   x = 1,581.02
+scan_in[7:0]          south  met4   x = 1,581.94 to 1,591.14
+scan_out[7:0]         south  met4   x = 1,592.06 to 1,600.34
+test_mode             south  met4   x = 1,602.18
+====================  =====  =====  ========================================
 
 The north pins share the stretch above the corridor with the clock and reset
 pins, so the ranges of ``ahb_hrdata`` and the clock pins interleave. No met4

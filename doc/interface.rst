@@ -210,22 +210,22 @@ wait states. Reads of write-only registers return 0, and writes to read-only
 registers complete with OKAY and change nothing. Registers marked *config*
 have no reset and keep their contents through both resets.
 
-=====================  ======  ======  ==============================================
-Offset                 Name    Access  Fields
-=====================  ======  ======  ==============================================
-0x000                  ID      RO      0x4D50_0001
-0x004                  PARAM   RO      [3:0] LANES, [11:8] ceil(64/LANES)
-0x008                  CTRL    RW      [0] RUN
-0x00C                  STATUS  RO      see below
-0x010                  COMMIT  WO      any write requests a commit
-0x014                  SNAPSH  WO      any write requests a status snapshot
-0x018                  TRACK   config  [2:0] AVG_LOG2, [11:8] PATTERN_LAST
-0x040 + 4i, i 0..15    PATTERN config  [3:0] LASER enables, [7:4] detector GATE
-0x080 + 4c             SKEW    config  [15:0] signed skew offset of channel c
-0x100 + 4(4c + s)      WINDOW  config  [15:0] START, [31:16] END
-0x200 + 4(8c + 2s + j) COEF    config  [15:0] M_c[s][2j], [31:16] M_c[s][2j+1]
-0x300 + 4n, n 0..7     COUNT   RO      snapshot of counter n
-=====================  ======  ======  ==============================================
+=======================  =======  ======  ==============================================
+Offset                   Name     Access  Fields
+=======================  =======  ======  ==============================================
+0x000                    ID       RO      0x4D50_0001
+0x004                    PARAM    RO      [3:0] LANES, [11:8] ceil(64/LANES)
+0x008                    CTRL     RW      [0] RUN
+0x00C                    STATUS   RO      see below
+0x010                    COMMIT   WO      any write requests a commit
+0x014                    SNAPSH   WO      any write requests a status snapshot
+0x018                    TRACK    config  [2:0] AVG_LOG2, [11:8] PATTERN_LAST
+0x040 + 4i, i 0..15      PATTERN  config  [3:0] LASER enables, [7:4] detector GATE
+0x080 + 4c               SKEW     config  [15:0] signed skew offset of channel c
+0x100 + 4(4c + s)        WINDOW   config  [15:0] START, [31:16] END
+0x200 + 4(8c + 2s + j)   COEF     config  [15:0] M_c[s][2j], [31:16] M_c[s][2j+1]
+0x300 + 4n, n 0..7       COUNT    RO      snapshot of counter n
+=======================  =======  ======  ==============================================
 
 Unused bits read 0. Counters: 0 ACCEPTED, 1 NO_WINDOW, 2 UNLOCKED,
 3 OUTSIDE_LINE, 4 LINE_OVERRUNS, 5 SYNCS_MISSED, 6 LINES_SENT, 7 LOCK_LOSSES.

@@ -16,13 +16,13 @@ hand-off sheet, held in the sign-off limits.
 Clocks, resets and modes
 ------------------------
 
-==========  ======  =============================================================
-Clock       Period  Contents
-==========  ======  =============================================================
-clk_core    12.5 ns pin registers, tracker, windowing, banks, drain, correction,
-                    output, active settings, run state, counters
-hclk        20 ns   AHB-Lite slave, config registers, COUNT copies
-==========  ======  =============================================================
+==========  =======  =============================================================
+Clock       Period   Contents
+==========  =======  =============================================================
+clk_core    12.5 ns  pin registers, tracker, windowing, banks, drain, correction,
+                     output, active settings, run state, counters
+hclk        20 ns    AHB-Lite slave, config registers, COUNT copies
+==========  =======  =============================================================
 
 The clocks are asynchronous. Three four-phase handshakes cross them through
 two-flop synchronizers: the commit (hclk to clk_core; the config registers are
@@ -38,12 +38,12 @@ synchronizer. ``hresetn`` passes through two flops in both directions, so that
 its assertion never changes an AHB address or write register outside its
 timing window. In test_mode both synchronizers are bypassed.
 
-==========  ===========================  ==========================================
-Mode        Clocks                       Static inputs
-==========  ===========================  ==========================================
-func        clk_core 12.5 ns, hclk 20 ns test_mode = 0, scan_en = 0
-shift       both clock ports at 40 ns    test_mode = 1, scan_en = 1
-==========  ===========================  ==========================================
+==========  ============================  ==========================================
+Mode        Clocks                        Static inputs
+==========  ============================  ==========================================
+func        clk_core 12.5 ns, hclk 20 ns  test_mode = 0, scan_en = 0
+shift       both clock ports at 40 ns     test_mode = 1, scan_en = 1
+==========  ============================  ==========================================
 
 Every flop is on one of eight scan chains. In test_mode both SRAM ports are
 deselected and scan_en opens every clock gate. A chain that passes from one
@@ -134,13 +134,14 @@ supply stripes then run east to west, and the grid lays a met5 strap over each.
 ==========  ============================================================
 Region      Contents
 ==========  ============================================================
-west        fe_ pin registers at mid height, tracker, windowing, bank
+west        ``fe_`` pin registers at mid height, tracker, windowing, bank
             requests, write side of the first macro column
 pair 0      banks 0 and 1 in the south row, 2 and 3 in the north row, with
             their read channel between the two columns
 corridor    write sides of the second and third macro columns
 pair 1      banks 4 to 7, with their read channel
-east        write side of the last column, stream_out, img_ pins at mid height
+east        write side of the last column, stream_out, ``img_`` pins at mid
+            height
 middle      between the rows: increment and forward stages, drain, lanes,
             AHB slave and config registers
 ==========  ============================================================
@@ -153,9 +154,10 @@ read from the LEF. If the turned pins or stripes cannot be reached, the
 fallback is two stacks of unturned macros, with each pin on a reserved track
 reached by its shortest access wire and listed in the rules report.
 
-Pins: fe_ on the west edge and img_ on the east edge, on met3 at mid height;
-ahb_, clocks and resets on the north edge above the corridor and beam_ above
-the west region, on met4 between reserved tracks; scan_ on the south edge.
+Pins: ``fe_`` on the west edge and ``img_`` on the east edge, on met3 at mid
+height; ``ahb_``, clocks and resets on the north edge above the corridor and
+``beam_`` above the west region, on met4 between reserved tracks; scan ports
+on the south edge.
 
 Power and clock
 ---------------
@@ -232,10 +234,11 @@ stays 12.
 Release 1.0
 -----------
 
-Release 1.0 is commit 7df6ba5: the RTL of the freeze with the tracker change
-above, and the layout flow that the release run rebuilt from a clean checkout
-to GDS and the hand-off views. That run passed the sign-off command (SIGNOFF
-PASS, 29 checks), the clock, scan-shift and four-state checks, and the
-hand-off read-back. The rules report failed product rule 1 on 503 pin-access
-shapes of clock-trunk nets, so the block is released without being signed
-off (Integration notes, Not signed off).
+Release 1.0 is commit 421019d: the RTL of the freeze with the tracker change
+above, and the layout flow of commit 7df6ba5, whose closing run it repeats.
+The release run rebuilt it from a clean checkout to GDS and the hand-off
+views. It passed the sign-off command (SIGNOFF PASS, 30 checks), the clock,
+scan-shift and four-state checks and the hand-off read-back. The rules report
+failed product rule 1 on 503 pin-access shapes of clock-trunk nets, so the
+block is released without being signed off (Integration notes, Not signed
+off).

@@ -52,48 +52,50 @@ Sync tracker and windowing
 trigger and gate outputs, and four copies of its per-photon outputs, one for
 each channel.
 
-=============================  ===  =========================================================
-sync_tracker port              Dir  Meaning
-=============================  ===  =========================================================
-``fe_sync_time``, ``_valid``   in   pins
-``run``                        in   acquisition runs (config_shadow)
-``avg_log2``                   in   active setting
-``pattern_laser[3:0]``         in   current pattern entry (line_control)
-``pattern_gate[3:0]``          in   current pattern entry (line_control)
-``fe_laser_trig``, ``_gate``   out  pins, registered
-``sync_time_pin[23:0]``        out  sync pin register, valid in cycle 1
+=============================  =======  =====================================================
+sync_tracker port              Dir      Meaning
+=============================  =======  =====================================================
+``fe_sync_time``, ``_valid``   in       pins
+``run``                        in       acquisition runs (config_shadow)
+``avg_log2``                   in       active setting
+``pattern_laser[3:0]``         in       current pattern entry (line_control)
+``pattern_gate[3:0]``          in       current pattern entry (line_control)
+``fe_laser_trig``, ``_gate``   out      pins, registered
+``sync_time_pin[23:0]``        out      sync pin register, valid in cycle 1
 ``sync_valid_pin``             out
-``last_time[95:0]``            out  per channel copy: time of the latest sync captured
-                                    before the one in the pin register
-``slot_offset[63:0]``          out  per channel copy, [16c+15:16c]: slot x P of the latest
-                                    sync, pin register's included; valid in cycle 2
-``four_p[63:0]``               out  per channel copy: 4P, valid in cycle 2
-``locked[3:0]``                out  per channel copy: lock state after the syncs up to and
-                                    including the photon's cycle; valid in cycle 2
-``locked_level``               out  lock state, to STATUS
-``sync_missed[1:0]``           out  syncs missed in this cycle (0 to 2)
-``lock_lost``                  out  one-cycle pulse
-=============================  ===  =========================================================
+``last_time[95:0]``            out      per channel copy: time of the latest sync captured
+                                        before the one in the pin register
+``slot_offset[63:0]``          out      per channel copy, [16c+15:16c]: slot x P of the latest
+                                        sync, pin register's included; valid in cycle 2
+``four_p[63:0]``               out      per channel copy: 4P, valid in cycle 2
+``locked[3:0]``                out      per channel copy: lock state after the syncs up to and
+                                        including the photon's cycle; valid in cycle 2
+``locked_level``               out      lock state, to STATUS
+``sync_missed[1:0]``           out      syncs missed in this cycle (0 to 2)
+``lock_lost``                  out      one-cycle pulse
+=============================  =======  =====================================================
 
 ``photon_window`` (four, parameter ``CHANNEL``) holds its channel's photon pin
 registers and cycles 1 to 4. Its pin register's valid is
 ``fe_photon_valid & run``.
 
-=============================  ===  =========================================================
-photon_window port             Dir  Meaning
-=============================  ===  =========================================================
-``photon_time``, ``_valid``    in   pins of this channel
+=============================  =======  =====================================================
+photon_window port             Dir      Meaning
+=============================  =======  =====================================================
+``photon_time``, ``_valid``    in       pins of this channel
 ``run``                        in
-``sync_time_pin``, ``sync_valid_pin``, ``last_time``, ``slot_offset``, ``four_p``,
-``locked``                     in   this channel's copies from sync_tracker
-``skew[15:0]``                 in   active skew, used in cycle 2
-``window[127:0]``              in   active windows of this channel (source s in
-                                    [32s+31:32s]), used in cycle 4
-``hit``                        out  registered at the end of cycle 4: photon matched
-``source[1:0]``                out  its source
-``no_window``                  out  valid, locked, no match
-``unlocked``                   out  valid, not locked
-=============================  ===  =========================================================
+``sync_time_pin`` and others   in       this channel's copies from sync_tracker:
+                                        ``sync_time_pin``, ``sync_valid_pin``,
+                                        ``last_time``, ``slot_offset``, ``four_p``,
+                                        ``locked``
+``skew[15:0]``                 in       active skew, used in cycle 2
+``window[127:0]``              in       active windows of this channel (source s in
+                                        [32s+31:32s]), used in cycle 4
+``hit``                        out      registered at the end of cycle 4: photon matched
+``source[1:0]``                out      its source
+``no_window``                  out      valid, locked, no match
+``unlocked``                   out      valid, not locked
+=============================  =======  =====================================================
 
 Lines, requests and banks
 -------------------------
@@ -101,92 +103,91 @@ Lines, requests and banks
 ``line_control`` holds the marker pin registers and the line state, and delays
 it so that it lines up with the photons at cycle 5.
 
-=============================  ===  =========================================================
-line_control port              Dir  Meaning
-=============================  ===  =========================================================
-``beam_pixel``, ``beam_line``  in   pins
+=============================  =======  =====================================================
+line_control port              Dir      Meaning
+=============================  =======  =====================================================
+``beam_pixel``, ``beam_line``  in       pins
 ``run``                        in
-``pattern[127:0]``             in   active table
+``pattern[127:0]``             in       active table
 ``pattern_last[3:0]``          in
-``cfg_epoch``                  in   settings generation (config_shadow), sampled when a new
-                                    line reaches cycle 5
-``marker_c1``                  out  a line marker that opens a line, in cycle 1
-``pattern_laser``, ``_gate``   out  current pattern entry
-``tag_open``                   out  cycle 5: a line is open for the photons of this cycle
-``tag_pixel[7:0]``             out  cycle 5: their pixel
-``tag_half``                   out  cycle 5: their half
-``tag_init``                   out  cycle 5: first cycle of this pixel (init every bank)
-``open_pulse``, ``open_half``  out  cycle 5: a line opened in this half
-``close_pulse``                out  cycle 5: a line closed, with:
+``cfg_epoch``                  in       settings generation (config_shadow), sampled when a new
+                                        line reaches cycle 5
+``marker_c1``                  out      a line marker that opens a line, in cycle 1
+``pattern_laser``, ``_gate``   out      current pattern entry
+``tag_open``                   out      cycle 5: a line is open for the photons of this cycle
+``tag_pixel[7:0]``             out      cycle 5: their pixel
+``tag_half``                   out      cycle 5: their half
+``tag_init``                   out      cycle 5: first cycle of this pixel (init every bank)
+``open_pulse``, ``open_half``  out      cycle 5: a line opened in this half
+``close_pulse``                out      cycle 5: a line closed, with:
 ``close_half``                 out
-``close_pixels[8:0]``          out  pixels initialized, 1 to 256
-``close_line[15:0]``           out  line number
-``close_pattern[3:0]``         out  pattern index
-``close_stopped``              out  closed by a stop
-``close_epoch``                out  settings generation of the line
-=============================  ===  =========================================================
+``close_pixels[8:0]``          out      pixels initialized, 1 to 256
+``close_line[15:0]``           out      line number
+``close_pattern[3:0]``         out      pattern index
+``close_stopped``              out      closed by a stop
+``close_epoch``                out      settings generation of the line
+=============================  =======  =====================================================
 
 ``bank_request`` forms one request a bank in cycle 5 and registers it again in
 cycle 6, and counts photons.
 
-=============================  ===  =========================================================
-bank_request port              Dir  Meaning
-=============================  ===  =========================================================
-``hit[3:0]``, ``source[7:0]``  in   from photon_window, cycle 5
+=============================  =======  =====================================================
+bank_request port              Dir      Meaning
+=============================  =======  =====================================================
+``hit[3:0]``, ``source[7:0]``  in       from photon_window, cycle 5
 ``no_window[3:0]``,            in
 ``unlocked[3:0]``
-``tag_*``                      in   from line_control
-``req_valid[7:0]``             out  registered at the end of cycle 6
-``req_init[7:0]``              out  write 0 plus the increments, without a read
-``req_addr[71:0]``             out  bank b in [9b+8:9b]: {half, pixel}
-``req_inc[15:0]``              out  bank b in [2b+1:2b]: [0] channel 2k, [1] channel 2k+1
-``count_accepted[2:0]``        out  photons this cycle, by outcome, registered
+``tag_*``                      in       from line_control
+``req_valid[7:0]``             out      registered at the end of cycle 6
+``req_init[7:0]``              out      write 0 plus the increments, without a read
+``req_addr[71:0]``             out      bank b in [9b+8:9b]: {half, pixel}
+``req_inc[15:0]``              out      bank b in [2b+1:2b]: [0] channel 2k, [1] channel 2k+1
+``count_accepted[2:0]``        out      photons this cycle, by outcome, registered
 ``count_no_window[2:0]``       out
 ``count_unlocked[2:0]``        out
 ``count_outside[2:0]``         out
-=============================  ===  =========================================================
+=============================  =======  =====================================================
 
 ``accum_bank`` (eight, parameter ``BANK``) does the read-modify-write of cycles
 7 to 10 and serves the drain's reads. Forwarding covers the three writes not
 captured by the SRAM before a read, so any address sequence is summed right.
 
-=============================  ===  =========================================================
-accum_bank port                Dir  Meaning
-=============================  ===  =========================================================
+=============================  =======  =====================================================
+accum_bank port                Dir      Meaning
+=============================  =======  =====================================================
 ``test_mode``                  in
-``req_valid``, ``req_init``,   in   this bank's request, cycle 6 register
+``req_valid``, ``req_init``,   in       this bank's request, cycle 6 register
 ``req_addr[8:0]``,
 ``req_inc[1:0]``
-``drain_req``                  in   the drain asks to read ``drain_addr[8:0]``
-``drain_grant``                out  same cycle: the read is issued
-``drain_data_valid``           out  read data of a granted read, a fixed number of cycles
-``drain_data[31:0]``           out  after the grant, in grant order
-``busy``                       out  an update is in cycles 7 to 10
-=============================  ===  =========================================================
+``drain_req``                  in       the drain asks to read ``drain_addr[8:0]``
+``drain_grant``                out      same cycle: the read is issued
+``drain_data_valid``           out      read data of a granted read, a fixed number of cycles
+``drain_data[31:0]``           out      after the grant, in grant order
+``busy``                       out      an update is in cycles 7 to 10
+=============================  =======  =====================================================
 
 ``drain`` keeps the record of each half (holds a closed line, its pixel count,
 header fields, epoch), reads closed lines pixel by pixel from all eight banks,
 starting no earlier than 8 cycles after ``close_pulse``, and sends items to the
 correction. It detects overruns with ``open_pulse``.
 
-=============================  ===  =========================================================
-drain port                     Dir  Meaning
-=============================  ===  =========================================================
-``open_*``, ``close_*``        in   from line_control
-``drain_req[7:0]``,            out  to the banks
-``drain_addr[71:0]``
-``drain_grant[7:0]``,          in
-``drain_data_valid[7:0]``,
-``drain_data[255:0]``
-``item_valid``, ``item_ready`` out, in  item stream to xtalk_control
-``item_header``                out  1: a header, whose beat is in ``item_data[63:0]``
-``item_zero``                  out  a pixel of zero counts, sent at the full output rate
-``item_last``                  out  the line's last pixel
-``item_epoch``                 out  settings generation of the line
-``item_data[255:0]``           out  pixel counts, or the header
-``drain_idle``                 out  no line waiting or being read, and no item held
-``overrun``                    out  one-cycle pulse, a line overrun
-=============================  ===  =========================================================
+=============================  =======  =====================================================
+drain port                     Dir      Meaning
+=============================  =======  =====================================================
+``open_*``, ``close_*``        in       from line_control
+``drain_req[7:0]``             out      to the banks, with ``drain_addr[71:0]``
+``drain_grant[7:0]``           in       from the banks, with ``drain_data_valid[7:0]``
+                                        and ``drain_data[255:0]``
+``item_valid``                 out      item stream to xtalk_control
+``item_ready``                 in       from xtalk_control
+``item_header``                out      1: a header, whose beat is in ``item_data[63:0]``
+``item_zero``                  out      a pixel of zero counts, sent at the full output rate
+``item_last``                  out      the line's last pixel
+``item_epoch``                 out      settings generation of the line
+``item_data[255:0]``           out      pixel counts, or the header
+``drain_idle``                 out      no line waiting or being read, and no item held
+``overrun``                    out      one-cycle pulse, a line overrun
+=============================  =======  =====================================================
 
 Correction and output
 ---------------------
@@ -196,25 +197,25 @@ instances (``LANES`` of them), merges split results, shifts and saturates,
 passes headers and zero pixels through in order, and owns the moment at which
 new coefficients are taken.
 
-=============================  ===  =========================================================
-xtalk_control port             Dir  Meaning
-=============================  ===  =========================================================
-``item_*``                     in   from drain
-``coef[1023:0]``               in   active coefficients (config_shadow)
-``coef_pending``               in   new coefficients wait to be taken
-``coef_new_epoch``             in   their settings generation
-``coef_idle_ok``               in   the commit applied at least 8 cycles ago
+=============================  =======  =====================================================
+xtalk_control port             Dir      Meaning
+=============================  =======  =====================================================
+``item_*``                     in       from drain
+``coef[1023:0]``               in       active coefficients (config_shadow)
+``coef_pending``               in       new coefficients wait to be taken
+``coef_new_epoch``             in       their settings generation
+``coef_idle_ok``               in       the commit applied at least 8 cycles ago
 ``drain_idle``                 in
-``coef_switch``                out  one-cycle pulse: config_shadow loads the coefficients
-                                    at the end of this cycle. Issued with no pixel in the
-                                    lanes and either a header of generation
-                                    ``coef_new_epoch`` waiting at the input, or
-                                    ``coef_idle_ok`` and ``drain_idle``
+``coef_switch``                out      one-cycle pulse: config_shadow loads the coefficients
+                                        at the end of this cycle. Issued with no pixel in the
+                                        lanes and either a header of generation
+                                        ``coef_new_epoch`` waiting at the input, or
+                                        ``coef_idle_ok`` and ``drain_idle``
 ``res_valid``, ``res_ready``   out, in  result stream to stream_out
 ``res_header``, ``res_last``   out
-``res_data[255:0]``            out  results, or the header in [63:0]
-``idle``                       out  nothing in the lanes or the output register
-=============================  ===  =========================================================
+``res_data[255:0]``            out      results, or the header in [63:0]
+``idle``                       out      nothing in the lanes or the output register
+=============================  =======  =====================================================
 
 ``xtalk_lane`` multiplies a 17-bit unsigned-extended count by a 16-bit signed
 coefficient in a pipeline and returns the 33-bit product.
@@ -230,53 +231,51 @@ Configuration and status
 STATUS, COUNT copies and the hclk side of the three handshakes, with their
 synchronizers.
 
-=============================  ===  =========================================================
-ahb_regs port                  Dir  Meaning
-=============================  ===  =========================================================
-``hclk``, ``hrst_n``           in   reset from reset_sync with ASYNC_ASSERT = 0
-``ahb_*``                      in/out pins
-``cfg_avg_log2``,              out  config registers, hclk, held while a commit is busy
-``cfg_pattern_last``,
-``cfg_pattern``, ``cfg_skew``,
-``cfg_window``, ``cfg_coef``
-``commit_req``                 out  hclk level, four-phase
-``run_req``, ``run_value``     out  hclk level and its data, four-phase
-``snap_req``                   out  hclk level, four-phase
-``commit_busy``                in   clk_core level: accepted and not finished, or acknowledge
-                                    not yet dropped; synchronized with reset value 1
-``commit_ack``                 in   clk_core level: the commit has finished; falls when the
-                                    request is seen low
-``run_ack``, ``snap_ack``      in   clk_core levels, synchronized
-``run_state``, ``locked``,     in   clk_core levels, synchronized
+=============================  =======  =====================================================
+ahb_regs port                  Dir      Meaning
+=============================  =======  =====================================================
+``hclk``, ``hrst_n``           in       reset from reset_sync with ASYNC_ASSERT = 0
+``ahb_*``                      in/out   pins
+``cfg_*``                      out      config registers, hclk, held while a commit is busy:
+                                        ``cfg_avg_log2``, ``cfg_pattern_last``,
+                                        ``cfg_pattern``, ``cfg_skew``, ``cfg_window``,
+                                        ``cfg_coef``
+``commit_req``                 out      hclk level, four-phase
+``run_req``, ``run_value``     out      hclk level and its data, four-phase
+``snap_req``                   out      hclk level, four-phase
+``commit_busy``                in       clk_core level: accepted and not finished, or acknowledge
+                                        not yet dropped; synchronized with reset value 1
+``commit_ack``                 in       clk_core level: the commit has finished; falls when the
+                                        request is seen low
+``run_ack``, ``snap_ack``      in       clk_core levels, synchronized
+``run_state``, ``locked``,     in       clk_core levels, synchronized
 ``commit_needed``,
 ``core_active``
-``snap_data[255:0]``           in   clk_core register, stable from ``snap_ack`` rising until
-                                    ``snap_req`` falls
-=============================  ===  =========================================================
+``snap_data[255:0]``           in       clk_core register, stable from ``snap_ack`` rising until
+                                        ``snap_req`` falls
+=============================  =======  =====================================================
 
 ``config_shadow`` (clk_core) holds the active settings, the commit sequencer,
 the run state and the core side of the commit and run handshakes.
 
-=============================  ===  =========================================================
-config_shadow port             Dir  Meaning
-=============================  ===  =========================================================
-``cfg_*``                      in   hclk config registers
-``commit_req``, ``run_req``,   in   hclk levels, synchronized here
-``run_value``
-``marker_c1``                  in   from line_control
-``coef_switch``                in   from xtalk_control
-``avg_log2``, ``pattern``,     out  active settings; pattern, pattern_last, avg_log2 and
-``pattern_last``, ``skew``,         skew load at the end of cycle 1 of the marker, windows
-``window``, ``coef``                at the end of cycle 3, coef at ``coef_switch``
-``cfg_epoch``                  out  toggles when pattern and skews load
-``coef_pending``,              out
-``coef_new_epoch``,
-``coef_idle_ok``
-``run``                        out  run state
-``commit_busy``,               out  to ahb_regs
-``commit_ack``, ``run_ack``,
-``commit_needed``
-=============================  ===  =========================================================
+=============================  =======  =====================================================
+config_shadow port             Dir      Meaning
+=============================  =======  =====================================================
+``cfg_*``                      in       hclk config registers
+``commit_req``, ``run_req``    in       hclk levels, synchronized here, with ``run_value``
+``marker_c1``                  in       from line_control
+``coef_switch``                in       from xtalk_control
+active settings                out      ``avg_log2``, ``pattern``, ``pattern_last``, ``skew``,
+                                        ``window``, ``coef``; pattern, pattern_last,
+                                        avg_log2 and skew load at the end of cycle 1 of
+                                        the marker, windows at the end of cycle 3, coef at
+                                        ``coef_switch``
+``cfg_epoch``                  out      toggles when pattern and skews load
+``coef_pending``               out      with ``coef_new_epoch`` and ``coef_idle_ok``
+``run``                        out      run state
+``commit_busy``                out      to ahb_regs, with ``commit_ack``, ``run_ack`` and
+                                        ``commit_needed``
+=============================  =======  =====================================================
 
 Modules with clock gates (``ahb_regs``, ``config_shadow``, ``status``) also take
 ``scan_en``. ``xtalk_lane`` has ``enable``, ``count[15:0]``, ``coef[15:0]`` and

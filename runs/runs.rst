@@ -109,3 +109,13 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
+   * - release 1.0, clean checkout (signoff_closing.rst)
+     - 421019d
+     - GDS, sign-off, hand-off
+     - +0.978
+     - 0
+     -
+     - +0.114 (ff)
+     - 0
+     - 0
+     - 46.5%
