@@ -9,7 +9,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-.PHONY: eqcheck eqcheck-bad eqcheck-place early early-synth unit-cells
+.PHONY: equiv equiv-bad equiv-place early early-synth unit-cells
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -24,17 +24,17 @@ unit-cells: $(SYNTH_NETLIST)
 	python3 tools/unit_cells.py $(SYNTH_DIR)/cells.txt $(TOP)
 
 # equivalence with the RTL, functional mode
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	tools/eqcheck.sh $< $(SYNTH_DIR)/stages $(BUILD)/eqcheck/synth $(SYNTH_THREADS) $(RTL_FILES)
 
 # the check must fail, with a difference found, on a netlist whose two read data bits are swapped
-eqcheck-bad: $(SYNTH_NETLIST)
+equiv-bad: $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/eqcheck/bad
 	sed -e 's/(ahb_hrdata\[0\])/(SWAPPED)/g; s/(ahb_hrdata\[1\])/(ahb_hrdata[0])/g; s/(SWAPPED)/(ahb_hrdata[1])/g' $< > $(BUILD)/eqcheck/bad/$(TOP).v
 	status=0; tools/eqcheck.sh $(BUILD)/eqcheck/bad/$(TOP).v $(SYNTH_DIR)/stages $(BUILD)/eqcheck/bad/run $(SYNTH_THREADS) $(RTL_FILES) || status=$$?; \
 	  test $$status -eq 1
 
-eqcheck-place: $(BUILD)/place/$(TOP).odb
+equiv-place: $(BUILD)/place/$(TOP).odb
 	tools/eqcheck.sh $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/eqcheck/place $(SYNTH_THREADS) $(RTL_FILES)
 
 # constraints and taps before routing
