@@ -112,3 +112,35 @@ reason = "acknowledge and status levels of the core"
 scheme = "qualified"
 from = ["u_status.snap_data*"]
 reason = "snapshot words, held from the acknowledge until the request falls"
+
+# own checks on a planted fault
+# Each fault damages a built file in sign-off's copy of the project, and the
+# plain check must fail on it. The copies hold built files of over 1 MB only
+# where a fault needs them.
+[[fault]]
+name = "rules_report_reserved_track"
+build = "make -f Makefile -f tests/faults/faults.mk plant-reserved-track"
+command = "make rules-report"
+says = "counts reserved 1 "
+needs = ["build/final/mallet_pie.def"]
+
+[[fault]]
+name = "clock_report_detached_sram_clock"
+build = "make -f Makefile -f tests/faults/faults.mk plant-detached-sram-clock"
+command = "make clock-report CLOCK_CORNERS=tt_025C_1v80 CLOCK_MODES=func"
+says = "FAILED: 1 violations"
+needs = ["build/final/mallet_pie.def", "build/final/mallet_pie_tt_025C_1v80.spef"]
+
+[[fault]]
+name = "scan_shift_cut_chain"
+build = "make -f Makefile -f tests/faults/faults.mk plant-cut-scan-chain"
+command = "make scan-shift SCAN_OPTIMIZATION=-O0"
+says = "chain 3: FAIL"
+needs = ["build/final/mallet_pie.v"]
+
+[[fault]]
+name = "xcheck_unreset_image_valid"
+build = "make -f Makefile -f tests/faults/faults.mk plant-unreset-image-valid"
+command = "make xcheck"
+says = "samples with an unknown control output"
+needs = ["build/final/mallet_pie.v"]

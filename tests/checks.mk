@@ -124,7 +124,12 @@ clock-report-bad:
 # no flop sees its neighbour's new value behind a deeper clock branch.
 GATE_MODELS = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v tb/sram_events_pkg.sv tb/sram_model.sv
 GATE_DEFINES = +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+
+# C++ optimization of the scan simulation, the compiler's default unless set.
+# -O0 builds it in a third of the time, and the shift then runs in about a second.
+SCAN_OPTIMIZATION ?=
 SCAN_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $(GATE_DEFINES) -j $(CHECK_THREADS) \
+  $(if $(SCAN_OPTIMIZATION),--MAKEFLAGS "OPT_FAST=$(SCAN_OPTIMIZATION) OPT_SLOW=$(SCAN_OPTIMIZATION) OPT_GLOBAL=$(SCAN_OPTIMIZATION)") \
   --top-module scan_shift_tb --Mdir $(1) $(GATE_MODELS) $(2) tests/scan_shift_tb.sv > $(1).log 2>&1
 SCAN_LENGTHS = $$(awk 'NR > 1 {count[$$1]++} END {for (chain in count) printf "+length%d=%d ", chain, count[chain]}' $(SCAN_CHAINS))
 
