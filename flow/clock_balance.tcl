@@ -80,7 +80,8 @@ proc delay_chain {name input} {
 # Heads are balanced against the latest one that has no delay cells ahead of
 # it. A head that comes early by more than the tolerance gets a chain of
 # delay cells, from cells (a cell and its delay at the slow corner, longest
-# first); one that comes late loses cells of its chain. A target given from
+# first); one that comes late loses cells of its chain, or has one swapped
+# for a shorter one, while it stays within the tolerance of the target. A target given from
 # an earlier round is kept, so that the heads do not chase one another.
 # Returns the target, the new cells and the nets whose pins changed.
 proc balance_branches {clock heads tolerance cells {target ""}} {
@@ -113,17 +114,30 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
     set lack [expr {$target - [dict get $means $name]}]
     if {$lack < -$tolerance} {
       foreach cell [delay_chain $name $input] {
-        set delay [dict get $delays [[[$block findInst $cell] getMaster] getName]]
-        if {$delay > -$lack + $tolerance / 2} {
-          continue
+        set inst [$block findInst $cell]
+        set delay [dict get $delays [[$inst getMaster] getName]]
+        set feed [[[$inst findITerm A] getNet] getName]
+        set drive [[[$inst findITerm X] getNet] getName]
+        if {$lack + $delay <= $tolerance} {
+          lappend touched $feed $drive
+          unset_dont_touch [get_cells $cell]
+          unset_dont_touch [get_nets [list $feed $drive]]
+          remove_buffers [list $cell]
+          set lack [expr {$lack + $delay}]
+        } else {
+          # too long to remove: a shorter delay cell takes its place
+          foreach {smaller smaller_delay} $cells {
+            set change [expr {$delay - $smaller_delay}]
+            if {$change > 0 && abs($lack + $change) <= $tolerance} {
+              lappend touched $feed $drive
+              unset_dont_touch [get_cells $cell]
+              $inst swapMaster [[ord::get_db] findMaster $smaller]
+              set_dont_touch [get_cells $cell]
+              set lack [expr {$lack + $change}]
+              break
+            }
+          }
         }
-        set feed [[[[$block findInst $cell] findITerm A] getNet] getName]
-        set drive [[[[$block findInst $cell] findITerm X] getNet] getName]
-        lappend touched $feed $drive
-        unset_dont_touch [get_cells $cell]
-        unset_dont_touch [get_nets [list $feed $drive]]
-        remove_buffers [list $cell]
-        set lack [expr {$lack + $delay}]
         if {$lack >= -$tolerance} {
           break
         }
@@ -149,4 +163,49 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
     set_dont_touch [get_cells $name]
   }
   return [list $target $added $touched]
+}
+
+# one line a head: its input arrival and the mean of its sinks at the slow
+# corner, the delay cells ahead of it and the trunk buffers above it
+proc write_branch_report {path heads} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  puts $channel [format "%-8s %-64s %8s %8s %6s  %s" clock head input mean delays above]
+  dict for {clock list} $heads {
+    set means [branch_means $clock $list]
+    foreach head $list {
+      lassign $head name input output
+      if {![dict exists $means $name]} {
+        continue
+      }
+      set pin [get_pins $name/$input]
+      with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+      set arrival nan
+      regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival
+      set above {}
+      set net [[[$block findInst $name] findITerm $input] getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        if {![string match clock_delay* [$driver getName]]} {
+          lappend above [$driver getName]
+        }
+        set feed [$driver findITerm A]
+        if {$feed eq "NULL"} {
+          set feed [$driver findITerm CLK]
+        }
+        set net [$feed getNet]
+      }
+      puts $channel [format "%-8s %-64s %8.3f %8.3f %6d  %s" $clock $name $arrival [dict get $means $name] \
+        [llength [delay_chain $name $input]] [join $above " < "]]
+    }
+  }
+  close $channel
 }

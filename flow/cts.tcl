@@ -392,6 +392,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   detailed_placement
 }
 puts "balance: $added delay cells ahead of early branches"
+write_branch_report $::env(RESULTS_DIR)/branches.txt $balance_heads
 
 # trunk nets again, with the balance buffers
 foreach name $trunk_buffers {

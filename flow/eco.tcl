@@ -247,6 +247,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
   puts "eco round $round: [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets routed again"
 
+  # Trunk nets that keep their wires are held, and those routed again get
+  # via stacks over their pins first.
+  set trunks [clock_trunk_nets]
+  set held [hold_nets [lmap name $trunks {
+    if {[dict exists $rerouted $name]} { continue } else { set name }
+  }]]
+  add_trunk_pin_access [lmap name $trunks {
+    if {[dict exists $rerouted $name]} { set name } else { continue }
+  }]
+
   # Rerouted long nets can break the antenna rules again, so repair and
   # routing repeat until none is left.
   set antennas -1
@@ -260,8 +270,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
     puts "eco round $round: $antennas antenna violations after detailed route"
   }
+  release_nets $held
   load_parasitics
 }
+set faults [trunk_access_faults [clock_trunk_nets]]
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $faults]] trunk shapes outside their cells on [dict size $faults] nets"
 if {$antennas != 0} {
   error "$antennas antenna violations left after the ECO"
 }
@@ -269,6 +282,7 @@ if {$antennas != 0} {
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_timing_report $::env(RESULTS_DIR)/timing.rpt "after the ECO, extracted parasitics"
+write_branch_report $::env(RESULTS_DIR)/branches.txt $heads
 
 # final checks
 # Setup and hold must hold in both modes at both corners, and every port
@@ -285,3 +299,18 @@ if {[llength $bare] > 0} {
 }
 check_constants eco
 check_macro_inputs eco
+
+# clk_core tree as sign-off reads it
+# The router's extraction reads the tree earlier than the sign-off
+# extraction does at the slow corner (release 1.0 layout: insertion 3.404
+# against 3.499 ns, skew 0.441 against 0.468 ns), so the stated offsets are
+# added before the figures are held to the aims, which keep a margin below
+# the limits.
+set latencies [dict values [sink_latencies clk_core slow]]
+set insertion [expr {[tcl::mathfunc::max {*}$latencies] + $::env(CLOCK_INSERTION_OFFSET)}]
+set skew [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies] + $::env(CLOCK_SKEW_OFFSET)}]
+puts [format "eco: clk_core at the slow corner as sign-off reads it: insertion %.3f ns (aim %.3f), skew %.3f ns (aim %.3f)" \
+  $insertion $::env(CLOCK_INSERTION_AIM) $skew $::env(CLOCK_SKEW_AIM)]
+if {$insertion > $::env(CLOCK_INSERTION_AIM) || $skew > $::env(CLOCK_SKEW_AIM)} {
+  puts "eco: clk_core tree misses its aim; the clock report judges the limits"
+}

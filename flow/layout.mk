@@ -53,6 +53,12 @@ export CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_1 0.9 sky130_fd_sc_
   sky130_fd_sc_hd__clkbuf_2 0.3
 export CLOCK_BALANCE_TOLERANCE := 0.12
 export CLOCK_BALANCE_ROUNDS := 4
+# clk_core limits less the margin kept, and what sign-off's extraction adds
+# to the router's at the slow corner
+export CLOCK_INSERTION_AIM := 3.35
+export CLOCK_SKEW_AIM := 0.50
+export CLOCK_INSERTION_OFFSET := 0.10
+export CLOCK_SKEW_OFFSET := 0.03
 export SETUP_SLACK_MARGIN := 0.0
 export HOLD_SLACK_MARGIN := 0.08
 

@@ -138,8 +138,17 @@ puts "trunk guides: [dict size $trunk_guides] nets"
 add_trunk_pin_access [dict keys $trunk_guides]
 
 # detailed route
+# The router's hook names the trunk nets to route first, on their own guides'
+# layers, in ::trunk_route_args.
+set rule_trunks [clock_trunk_nets]
+if {![info exists ::trunk_route_args]} {
+  set ::trunk_route_args {}
+}
 detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+  {*}$::trunk_route_args
+set faults [trunk_access_faults $rule_trunks]
+puts "trunk access after detailed route: [tcl::mathop::+ 0 {*}[dict values $faults]] shapes outside their cells on [dict size $faults] nets"
 set antenna_violations [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 puts "antenna violations after detailed route: $antenna_violations"
 

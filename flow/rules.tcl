@@ -177,3 +177,144 @@ proc track_positions {origin step low high} {
   }
   return [list $low]
 }
+
+# trunk shapes outside the footprint of every cell on their net, by net; a
+# via counts whole where either of its layers is met1 or met2
+proc trunk_access_faults {net_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set access [list [$tech findLayer met1] [$tech findLayer met2]]
+  set faults [dict create]
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[$via getBottomLayer] ni $access && [$via getTopLayer] ni $access} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ni $access} {
+        continue
+      }
+      set inside 0
+      foreach box $boxes {
+        if {[$shape xMin] >= [$box xMin] && [$shape yMin] >= [$box yMin]
+            && [$shape xMax] <= [$box xMax] && [$shape yMax] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        dict incr faults $name
+      }
+    }
+  }
+  return $faults
+}
+
+# clock trunk nets as product rule 1 names them: nets of a clock driven by
+# its port, or by a clock buffer that drives other clock buffers
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set repeater {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]+s|inv|clkinv|clkinvlp|bufinv)_[0-9]+$}
+  set gate {__s?dlclkp_[0-9]+$}
+  set queue {}
+  foreach port {clk_core hclk} {
+    lappend queue [list [[$block findBTerm $port] getNet] port]
+  }
+  set seen [dict create]
+  set trunk {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue end] net kind
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set feeds_buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp $repeater $master] && $pin eq "A"} {
+        set feeds_buffers 1
+        set load_kind buffer
+      } elseif {[regexp $gate $master] && $pin eq "CLK"} {
+        set load_kind gate
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] $load_kind]
+        }
+      }
+    }
+    if {$kind eq "port" || ($kind eq "buffer" && $feeds_buffers)} {
+      lappend trunk [$net getName]
+    }
+  }
+  return $trunk
+}
+
+# held nets
+# The router moves wires of its neighbours and of clock trunks too, so
+# trunk nets that are already right are held while others are routed: each
+# becomes a special net whose shapes stand as fixed special wires, and its
+# own wire is kept aside and put back afterwards.
+proc hold_nets {net_names} {
+  set block [ord::get_db_block]
+  set held [dict create]
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $name $wire
+  }
+  puts "held nets: [dict size $held]"
+  return $held
+}
+
+proc release_nets {held} {
+  set block [ord::get_db_block]
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "released nets: [dict size $held]"
+}
