@@ -77,33 +77,92 @@ proc delay_chain {name input} {
   }
 }
 
-# Heads are balanced against the latest one that has no delay cells ahead of
-# it. A head that comes early by more than the tolerance gets a chain of
-# delay cells, from cells (a cell and its delay at the slow corner, longest
-# first); one that comes late loses cells of its chain, or has one swapped
-# for a shorter one, while it stays within the tolerance of the target. A target given from
-# an earlier round is kept, so that the heads do not chase one another.
-# Returns the target, the new cells and the nets whose pins changed.
+# the chain of at most three delay cells whose delays add up nearest to
+# lack, longest cell first; none where no chain comes nearer than nothing
+proc delay_cells_for {lack cells} {
+  set best {}
+  set best_error [expr {abs($lack)}]
+  set names [dict keys $cells]
+  set chains [list {}]
+  for {set length 1} {$length <= 3} {incr length} {
+    set longer {}
+    foreach chain $chains {
+      foreach name $names {
+        if {[llength $chain] == $length - 1
+            && ($chain eq "" || [lsearch $names [lindex $chain end]] <= [lsearch $names $name])} {
+          lappend longer [concat $chain [list $name]]
+        }
+      }
+    }
+    foreach chain $longer {
+      set total 0.0
+      foreach name $chain {
+        set total [expr {$total + [dict get $cells $name]}]
+      }
+      if {abs($lack - $total) < $best_error} {
+        set best $chain
+        set best_error [expr {abs($lack - $total)}]
+      }
+    }
+    set chains $longer
+  }
+  return $best
+}
+
+# A delay cell goes out of its chain by hand: remove_buffers refuses one
+# between a clock gate and a tap (RSZ-0097).
+proc remove_delay_cell {inst} {
+  set feed [[$inst findITerm A] getNet]
+  set drive [[$inst findITerm X] getNet]
+  set feed_held [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $drive setDoNotTouch 0
+  $inst setDoNotTouch 0
+  foreach iterm [$drive getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $feed
+      $load setDoNotTouch $load_held
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $drive
+  $feed setDoNotTouch $feed_held
+}
+
+# Heads are balanced against the latest one as it would be without the
+# delay cells ahead of it. A head that comes early by more than the
+# tolerance gets the chain of delay cells that comes nearest to the target,
+# from cells (a cell and its delay at the slow corner, longest first). One
+# that comes late loses cells of its chain, or has one swapped for a shorter
+# one, as far as that brings it nearer. A target given from an earlier round
+# is kept, so that the heads do not chase one another. Returns the target,
+# the new cells and the nets whose pins changed.
 proc balance_branches {clock heads tolerance cells {target ""}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set means [branch_means $clock $heads]
+  set delays [dict create {*}$cells]
   set natural {}
   foreach head $heads {
     lassign $head name input output
-    if {[dict exists $means $name] && [llength [delay_chain $name $input]] == 0} {
-      lappend natural [dict get $means $name]
+    if {![dict exists $means $name]} {
+      continue
     }
-  }
-  if {[llength $natural] == 0} {
-    set natural [dict values $means]
+    set mean [dict get $means $name]
+    foreach cell [delay_chain $name $input] {
+      set mean [expr {$mean - [dict get $delays [[[$block findInst $cell] getMaster] getName]]}]
+    }
+    lappend natural $mean
   }
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$natural]
   }
   puts [format "balance %s: branch means %.3f to %.3f ns, target %.3f ns" $clock \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
-  set delays [dict create {*}$cells]
   set added {}
   set touched {}
   foreach head $heads {
@@ -112,32 +171,43 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
       continue
     }
     set lack [expr {$target - [dict get $means $name]}]
+    set chain [delay_chain $name $input]
+    if {abs($lack) > $tolerance} {
+      puts [format "balance %s: %s at %.3f ns, %+.3f ns to the target, %d delay cells ahead" $clock $name \
+        [dict get $means $name] $lack [llength $chain]]
+    }
     if {$lack < -$tolerance} {
-      foreach cell [delay_chain $name $input] {
+      foreach cell $chain {
         set inst [$block findInst $cell]
         set delay [dict get $delays [[$inst getMaster] getName]]
         set feed [[[$inst findITerm A] getNet] getName]
         set drive [[[$inst findITerm X] getNet] getName]
-        if {$lack + $delay <= $tolerance} {
-          lappend touched $feed $drive
-          unset_dont_touch [get_cells $cell]
-          unset_dont_touch [get_nets [list $feed $drive]]
-          remove_buffers [list $cell]
-          set lack [expr {$lack + $delay}]
-        } else {
-          # too long to remove: a shorter delay cell takes its place
-          foreach {smaller smaller_delay} $cells {
-            set change [expr {$delay - $smaller_delay}]
-            if {$change > 0 && abs($lack + $change) <= $tolerance} {
-              lappend touched $feed $drive
-              unset_dont_touch [get_cells $cell]
-              $inst swapMaster [[ord::get_db] findMaster $smaller]
-              set_dont_touch [get_cells $cell]
-              set lack [expr {$lack + $change}]
-              break
-            }
+        # the cell out, or a shorter one in its place, whichever comes nearest
+        set best ""
+        set best_lack $lack
+        if {abs($lack + $delay) < abs($best_lack)} {
+          set best remove
+          set best_lack [expr {$lack + $delay}]
+        }
+        foreach {smaller smaller_delay} $cells {
+          set change [expr {$delay - $smaller_delay}]
+          if {$change > 0 && abs($lack + $change) < abs($best_lack)} {
+            set best $smaller
+            set best_lack [expr {$lack + $change}]
           }
         }
+        if {$best eq ""} {
+          continue
+        }
+        lappend touched $feed $drive
+        if {$best eq "remove"} {
+          remove_delay_cell $inst
+        } else {
+          unset_dont_touch [get_cells $cell]
+          $inst swapMaster [[ord::get_db] findMaster $best]
+          set_dont_touch [get_cells $cell]
+        }
+        set lack $best_lack
         if {$lack >= -$tolerance} {
           break
         }
@@ -151,14 +221,11 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
     set location [lmap value [[$block findInst $name] getLocation] {expr {$value / double($dbu)}}]
     unset_dont_touch [get_cells $name]
     unset_dont_touch [get_nets -of_objects $load]
-    foreach {cell delay} $cells {
-      while {$delay <= $lack + $tolerance} {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-          -buffer_name clock_delay -net_name clock_trunk_delay]
-        set load [get_pins [get_full_name $buffer]/A]
-        lappend added [get_full_name $buffer]
-        set lack [expr {$lack - $delay}]
-      }
+    foreach cell [delay_cells_for $lack $cells] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+        -buffer_name clock_delay -net_name clock_trunk_delay]
+      set load [get_pins [get_full_name $buffer]/A]
+      lappend added [get_full_name $buffer]
     }
     set_dont_touch [get_cells $name]
   }

@@ -267,7 +267,11 @@ puts "clk_core trunk: [llength $branches] branches, [llength $hubs] hubs, [lleng
 # gate taps
 # Below each gate of clk_core its registers are cut into taps as a column's
 # are, so that a gated register, like any other, sits below a tap and a
-# shallow leaf tree. The gate itself stands level with the hubs.
+# shallow leaf tree. The gate itself stands level with the hubs. Gated
+# registers lie sparse, and the tree builder gave their taps two levels of
+# leaves where a column's taps have one, so the leaves below a gate's taps
+# are placed here, one level, at most CLOCK_GATE_LEAF_SINKS registers and
+# CLOCK_GATE_LEAF_SPAN um across each.
 set gate_outputs {}
 foreach gate $core_gates {
   set output [[$gate findITerm GCLK] getNet]
@@ -285,8 +289,16 @@ foreach gate $core_gates {
     set iterms [concat {*}[lmap item $group {lindex $item 1}]]
     set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
     set inst [add_trunk_buffer clock_tap_${name}_$index clock_leaf_${name}_$index [centroid $group] $iterms]
-    lappend tap_nets [[[$inst findITerm X] getNet] getName]
     dict lappend balance_heads clk_core [list [$inst getName] A X]
+    set leaf 0
+    foreach leaf_group [split_groups $group $::env(CLOCK_GATE_LEAF_SINKS) [expr {$::env(CLOCK_GATE_LEAF_SPAN) * $dbu}]] {
+      lassign [centroid $leaf_group] x y
+      insert_buffer -buffer_cell $::env(CLOCK_GATE_LEAF_CELL) \
+        -load_pins [get_pins [pin_names [concat {*}[lmap item $leaf_group {lindex $item 1}]]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_leaf_buffer_${name}_${index}_$leaf -net_name clock_gated_${name}_${index}_$leaf
+      incr leaf
+    }
     incr index
   }
 }

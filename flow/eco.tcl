@@ -250,9 +250,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Trunk nets that keep their wires are held, and those routed again get
   # via stacks over their pins first.
   set trunks [clock_trunk_nets]
-  set held [hold_nets [lmap name $trunks {
+  set kept [lmap name $trunks {
     if {[dict exists $rerouted $name]} { continue } else { set name }
-  }]]
+  }]
+  set held [hold_nets $kept]
   add_trunk_pin_access [lmap name $trunks {
     if {[dict exists $rerouted $name]} { set name } else { continue }
   }]
@@ -262,8 +263,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set antennas -1
   for {set pass 1} {$antennas != 0 && $pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
     if {$antennas > 0} {
+      # held wires over pins would fail the placement check
+      release_nets $held
       repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
       check_placement -verbose
+      set held [hold_nets $kept]
+    }
+    # A fenced route first, then a plain one, since the fences' spacing to
+    # neighbouring pins stops the router short of its antenna repair.
+    if {$::env(TRUNK_FENCES)} {
+      set fences [add_trunk_fences $trunks]
+      detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+      remove_obstructions $fences
     }
     detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
@@ -273,8 +285,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   release_nets $held
   load_parasitics
 }
+
 set faults [trunk_access_faults [clock_trunk_nets]]
-puts "eco: [tcl::mathop::+ 0 {*}[dict values $faults]] trunk shapes outside their cells on [dict size $faults] nets"
+puts "eco: trunk [fault_text $faults]"
 if {$antennas != 0} {
   error "$antennas antenna violations left after the ECO"
 }

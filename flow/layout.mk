@@ -44,14 +44,17 @@ export CLOCK_TRUNK_LAYERS := met3-met4
 export CLOCK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TAP_SINKS := 160
 export CLOCK_TAP_SPAN := 1000
+export CLOCK_GATE_LEAF_SINKS := 20
+export CLOCK_GATE_LEAF_SPAN := 150
+export CLOCK_GATE_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_HUB_LOADS := 4
 export CLOCK_BRANCH_HUBS := 3
 export CTS_BUF_LIST := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE := 40
 export CTS_CLUSTER_DIAMETER := 120
-export CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_1 0.9 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55 \
-  sky130_fd_sc_hd__clkbuf_2 0.3
-export CLOCK_BALANCE_TOLERANCE := 0.12
+export CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 \
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.50 sky130_fd_sc_hd__clkbuf_2 0.26
+export CLOCK_BALANCE_TOLERANCE := 0.10
 export CLOCK_BALANCE_ROUNDS := 4
 # clk_core limits less the margin kept, and what sign-off's extraction adds
 # to the router's at the slow corner
@@ -66,6 +69,8 @@ export HOLD_SLACK_MARGIN := 0.08
 export ROUTE_HOLD_MARGIN := 0.02
 export GRT_LAYER_ADJUSTMENTS := met1 0 met2 0 met3 0 met4 0
 export GRT_CONGESTION_ITERATIONS := 100
+# fences on the edges of clock-trunk cells while the router works
+export TRUNK_FENCES := 1
 export DIODE_CELL := sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN := 30
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane

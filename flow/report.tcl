@@ -120,6 +120,21 @@ proc worst_slack {side} {
 # ports whose net meets anything but exactly one buffer
 # Clock ports and ports driven by a tie cell are left out. Antenna diodes
 # are not counted.
+# a cell whose outputs drive nothing, as antenna repair places in place of
+# diodes
+proc open_output {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  expr {$outputs > 0}
+}
+
 proc unbuffered_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -137,7 +152,7 @@ proc unbuffered_ports {} {
     set tied 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master getType] eq "CORE_ANTENNACELL"} {
+      if {[$master getType] eq "CORE_ANTENNACELL" || [open_output [$iterm getInst]]} {
         continue
       }
       set inputs 0

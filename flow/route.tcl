@@ -144,11 +144,22 @@ set rule_trunks [clock_trunk_nets]
 if {![info exists ::trunk_route_args]} {
   set ::trunk_route_args {}
 }
+set fences {}
+if {$::env(TRUNK_FENCES)} {
+  set fences [add_trunk_fences $rule_trunks]
+}
 detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
   {*}$::trunk_route_args
+if {[llength $fences] > 0} {
+  remove_obstructions $fences
+  # the fences' spacing stopped the route short of its antenna repair
+  detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+    {*}$::trunk_route_args
+}
 set faults [trunk_access_faults $rule_trunks]
-puts "trunk access after detailed route: [tcl::mathop::+ 0 {*}[dict values $faults]] shapes outside their cells on [dict size $faults] nets"
+puts "trunk access after detailed route: [fault_text $faults]"
 set antenna_violations [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 puts "antenna violations after detailed route: $antenna_violations"
 

@@ -178,8 +178,8 @@ proc track_positions {origin step low high} {
   return [list $low]
 }
 
-# trunk shapes outside the footprint of every cell on their net, by net; a
-# via counts whole where either of its layers is met1 or met2
+# trunk shapes outside the footprint of every cell on their net, as boxes by
+# net; a via counts whole where either of its layers is met1 or met2
 proc trunk_access_faults {net_names} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -215,11 +215,19 @@ proc trunk_access_faults {net_names} {
         }
       }
       if {!$inside} {
-        dict incr faults $name
+        dict lappend faults $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
   return $faults
+}
+
+proc fault_text {faults} {
+  set shapes 0
+  dict for {name boxes} $faults {
+    incr shapes [llength $boxes]
+  }
+  return "$shapes shapes outside their cells on [dict size $faults] nets"
 }
 
 # clock trunk nets as product rule 1 names them: nets of a clock driven by
@@ -317,4 +325,51 @@ proc release_nets {held} {
     $wire attach $net
   }
   puts "released nets: [dict size $held]"
+}
+
+# trunk fences
+# Thin met1 and met2 obstructions on the edges of every cell on a clock
+# trunk, so that no met1 or met2 wire can cross out of it: a trunk net must
+# rise to met3 inside the cell whose pin it reaches, even to a neighbour on
+# the same net. The met1 fences stop short of the supply rails. They stand
+# only while the router works.
+proc add_trunk_fences {net_names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set half 5
+  set rail_clearance 500
+  set cells [dict create]
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set fences {}
+  dict for {name inst} $cells {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    foreach y [list $y1 $y2] {
+      lappend fences [odb::dbObstruction_create $block $met2 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
+    }
+    foreach layer [list $met1 $met2] {
+      foreach x [list $x1 $x2] {
+        lappend fences [odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {$y1 + $rail_clearance}] \
+          [expr {$x + $half}] [expr {$y2 - $rail_clearance}]]
+      }
+    }
+  }
+  puts "trunk fences: [llength $fences] obstructions on [dict size $cells] cells"
+  return $fences
+}
+
+proc remove_obstructions {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
