@@ -330,20 +330,16 @@ foreach group [split_groups $hclk_sinks $::env(CLOCK_TAP_SINKS)] {
 puts "hclk: $index taps"
 
 # trunk nets
-# From the pin to the taps' inputs. They get double spacing and, through the
-# clock layer range, met3 and met4 only. Wider wires would cost tracks at the
-# read channels' mouths and gain nothing, since the trunk's delay is in its
-# buffers.
+# From the pin to the taps' inputs. Through the clock layer range they keep
+# to met3 and met4. Like every clock net they have the default width and
+# spacing: with double spacing a turn on met4 cost the router more than one
+# on met2, which product rule 1 forbids to a trunk.
 set trunk_nets [concat [list [$clock_net getName]] $gate_outputs]
 foreach name $trunk_buffers {
   set net [[[$block findInst $name] findITerm X] getNet]
   if {[$net getName] ni $tap_nets} {
     lappend trunk_nets [$net getName]
   }
-}
-create_ndr -name clock_trunk -spacing {met3:met4 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
 }
 
 # trunk placement
@@ -357,7 +353,7 @@ foreach net $trunk_nets {
 
 # leaves
 # The tree builder works below the taps, behind the gates of hclk, and on
-# hclk from its pin.
+# hclk from its pin, and gives its nets no non-default rule either.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates} {
@@ -369,7 +365,8 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $hclk_net] \
   -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none
 report_cts -out_file $::env(RESULTS_DIR)/cts.rpt
 
 # legalization
@@ -415,7 +412,6 @@ foreach name $trunk_buffers {
   set net [[$inst findITerm X] getNet]
   if {[$net getName] ni $tap_nets && [$net getName] ni $trunk_nets} {
     lappend trunk_nets [$net getName]
-    assign_ndr -ndr clock_trunk -net [$net getName]
   }
   set_dont_touch [get_cells $name]
 }

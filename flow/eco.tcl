@@ -160,7 +160,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   foreach name $delays {
     set_dont_touch [get_cells $name]
     set net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
-    assign_ndr -ndr clock_trunk -net $net
     lappend ::clock_trunk_nets $net
   }
   puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
