@@ -121,7 +121,7 @@ reason = "snapshot words, held from the acknowledge until the request falls"
 name = "rules_report_reserved_track"
 build = "make -f Makefile -f tests/faults/faults.mk plant-reserved-track"
 command = "make rules-report"
-says = "counts reserved 1 "
+says = "FAILED: 1 violations"
 needs = ["build/final/mallet_pie.def"]
 
 [[fault]]
