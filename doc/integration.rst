@@ -5,7 +5,8 @@ Integration notes
 sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
 final database and the last sign-off run of the same layout, and lists them
 in ``build/handoff/MANIFEST.rst``. None of them is committed. The figures
-below are from the release run at commit 421019d (runs/signoff_closing.rst).
+below are from the release 1.1 run at commit f629a56
+(runs/signoff_release_1_1.rst).
 
 Views
 -----
@@ -36,7 +37,7 @@ Each port arc of a Liberty view (setup and hold at inputs, clock-to-output
 at outputs) must agree with the flat timing of the netlist and SPEF at that
 corner within 15 ps or 0.25% of the arc, whichever is larger. The views'
 tables hold three input slews, and at ss an arc read from them lay up to
-12.1 ps from flat timing.
+10.6 ps from flat timing.
 
 The timing views cover functional mode only. Their setup and hold arcs
 include the block's 5% on-chip-variation derate, and their clock-to-output
@@ -156,14 +157,22 @@ own registers to the block's uses these figures:
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, port registers      3.050     1.726     1.152
-hclk, port registers          3.647     2.011     1.329
-clk_core insertion, latest    3.499     1.947     1.308
-clk_core skew                 0.468     0.253     0.184
+clk_core, port registers      2.953     1.658     1.096
+hclk, port registers          3.762     2.064     1.353
+clk_core insertion, latest    3.249     1.806     1.201
+clk_core skew                 0.338     0.170     0.124
 ============================  ========  ========  ========
 
 Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The insertion delay
-of clk_core is at its limit of 3.5 ns at ss, with 1 ps to spare.
+of clk_core is 0.251 ns under its limit of 3.5 ns at ss, and its skew 0.262
+ns under its limit of 0.6 ns.
+
+The clock trunks, from each clock pin to the last buffer level, run on met3
+and met4 only; met1 and met2 of a trunk net lie only inside the cell whose
+pin they reach (product rule 1). The trunk wires have the layers' default
+width and spacing (0.30 um on met3 and met4), as every clock net has, and
+are driven by ``sky130_fd_sc_hd__clkbuf_16`` buffers. The routed block has
+567 trunk nets with 63.5 mm of wire on met3 and 54.1 mm on met4.
 
 The two clocks are asynchronous in functional mode; every crossing goes
 through a synchronizer or is held by a handshake (Specification, Clocks,
@@ -183,12 +192,12 @@ Power and IR drop
 -----------------
 
 At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 128.5 mW at the typical corner with extracted
-parasitics: 83.5 mW in the eight SRAMs, 17.0 mW in the clock network and the
+channels) the block takes 128.9 mW at the typical corner with extracted
+parasitics: 83.5 mW in the eight SRAMs, 17.3 mW in the clock network and the
 rest in the logic. Each SRAM is counted at 10.44 mW, its typical view's
 4.44 mW at the workload plus 6.0 mW that the limits add to each SRAM, which
 is above the specification's 6 mW at full activity. The static IR drop at
-that power is 0.606 mV (0.034% of 1.8 V) on the worst rail, with every met5
+that power is 0.614 mV (0.034% of 1.8 V) on the worst rail, with every met5
 supply pin taken as a feed. The chip's own feed points and grid add to this
 drop, and the 2% limit is shared between the block and the chip.
 
@@ -200,12 +209,12 @@ every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
 the IR-drop analysis are estimates.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The sign-off command passes on the release run, but the block is not signed
-off, because the project's rules report fails product rule 1: 503 met1 and
-met2 shapes of clock-trunk nets lie just outside the cell whose pin they
-reach (128 um of met1 and 727 um of met2, against 125 mm of trunk on met3 and
-met4). No block wire lies on a reserved track, and every padded cell keeps
-its padding. The run record gives the attempts.
+The block is signed off at release 1.1: the sign-off command passed on the
+release run (SIGNOFF PASS, 30 checks) and again with its release bars
+(``signoff run --release``, 31 checks), the project's rules report, clock,
+scan-shift and four-state checks passed, and no block wire lies on a
+reserved track. The estimates above (IR drop with ideal feeds, the SRAM's
+typical-only view) stand as stated.

@@ -191,7 +191,7 @@ Product rules
 Layout measures
 ---------------
 
-Four measures of the layout flow follow from sign-off findings:
+Five measures of the layout flow follow from sign-off findings:
 
 * Every constant pin has a tie cell of its own beside it, and no buffer or
   inverter carries a constant. A constant that repair had buffered across the
@@ -204,7 +204,17 @@ Four measures of the layout flow follow from sign-off findings:
   diffusion, so about 14 um of met4 already breaks the side-area ratio at
   the pin's 0.06 um2 of gate.
 * Before detailed routing each clock-trunk pin gets a via stack from li1 to
-  met3 over the pin, on tracks inside the cell (product rule 1).
+  met3 over the pin, on tracks inside the cell (product rule 1). While the
+  router works, thin met1 and met2 obstructions stand on the edges of every
+  cell on a trunk net, so that a trunk rises to met3 inside the cell whose
+  pin it reaches. Clock nets keep the default width and spacing, because a
+  wider rule on met3 and met4 made the router turn trunks on met2. The ECO
+  holds the trunk nets that keep their wires while it routes the rest.
+* The registers behind each clk_core clock gate lie sparse, so the flow
+  places one level of ``sky130_fd_sc_hd__clkbuf_16`` leaves below the gate's
+  taps itself, at most 20 registers and 150 um across each. The tree builder
+  had given those taps two levels, which set the delay that every other
+  branch was padded to.
 * The ``scan_en`` and ``test_mode`` trees are held by case analysis in both
   modes, so the ECO lifts the case and repairs them on routed wires with a
   20% margin on slew and capacitance.
@@ -242,3 +252,16 @@ scan-shift and four-state checks and the hand-off read-back. The rules report
 failed product rule 1 on 503 pin-access shapes of clock-trunk nets, so the
 block is released without being signed off (Integration notes, Not signed
 off).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f629a56: the RTL of release 1.0 with the clock tree
+and trunk routing of the layout measures above. Its run from a clean
+checkout rebuilt the block to GDS and the hand-off views. It passed the
+sign-off command (SIGNOFF PASS, 30 checks, and 31 with the release bars),
+every project check and the hand-off read-back, so the block is signed off.
+The clk_core tree's insertion delay at ss is 3.249 ns and its skew
+0.338 ns, 0.251 ns and 0.262 ns under their limits, and the rules report
+finds no clock-trunk shape outside its cell (runs/signoff_release_1_1.rst).
+Release 1.0 stays buildable from its commit.

@@ -119,3 +119,35 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
+   * - whole run, trunks first and held in the ECO, release 1.0 tree
+       (signoff_release_1_1.rst)
+     - 786a794
+     - GDS, sign-off, hand-off
+     - +0.735
+     - 0
+     -
+     - +0.113 (ff)
+     - 0
+     - 0
+     - 46.5%
+   * - whole run, new tree and trunk fences; the rules report's fault
+       looked for a line it does not print (signoff_release_1_1.rst)
+     - ddcdb94
+     - GDS, sign-off
+     - +0.366
+     - 0
+     -
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - release 1.1, clean checkout (signoff_release_1_1.rst)
+     - f629a56
+     - GDS, sign-off, hand-off
+     - +0.366
+     - 0
+     -
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 46.4%
