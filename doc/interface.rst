@@ -78,13 +78,53 @@ its next sync, sets the slot of that sync to 0, accepts every interval below
 from it. A locked tracker ignores an interval with *n* above 1 for the average
 (the block goes on).
 
+Triggers and gates
+------------------
+
 ``fe_laser_trig[k]`` pulses for one cycle in the cycle in which a sync of slot
-*k* is predicted to be captured, while acquisition runs, the tracker is locked
-and the current pattern enables laser *k*. The prediction is the capture cycle
-of the last sync of slot *k* plus the number of cycles between the last two
-captures of slot 0 syncs; a missed sync counts as captured in the cycle in
-which it was predicted. ``fe_det_gate[c]`` is the current pattern's gate bit
-*c* while acquisition runs, and 0 otherwise. Both outputs are registered.
+*k* is predicted to be captured, if in the cycle before it acquisition ran, the
+tracker was locked and the line entry enabled laser *k*. The prediction is the
+capture cycle of the last sync of slot *k* plus the number of cycles between
+the last two captures of slot 0 syncs; a missed sync counts as captured in the
+cycle in which it was predicted. ``fe_det_gate[c]`` is gate bit *c* of the line
+entry in each cycle that follows a cycle in which acquisition ran, and 0
+otherwise. Acquisition runs in a cycle when the core's run state is 1 in it,
+which is also what decides whether a line marker captured in that cycle is
+taken. Both outputs are registered at the pins.
+
+The line entry is the ``PATTERN`` entry of the open or last line, taken when
+the line opens (see Lines and pixels for its index). It is 0 after
+``core_rst_n``, so no trigger or gate shows before the first line.
+
+For a line marker captured in cycle *m* that opens a line, both outputs follow
+the new line's entry from cycle *m* + 2 on, and the previous line's entry up to
+cycle *m* + 1. No registered design can be earlier: the marker sits in its pin
+register in cycle *m* + 1, and the output registers must capture the new entry
+at the end of that cycle. The new line's index and entry are therefore formed
+in cycle *m* + 1 from state that is settled before the marker, namely the last
+line's index, ``PATTERN_LAST``, whether acquisition has opened a line since it
+started, and the pattern table. While a commit is waiting for a line marker,
+that table and ``PATTERN_LAST`` are the committed ones held in the config
+registers, because they take effect at the marker.
+
+==========================================  =========================================================
+Case (marker captured in cycle *m*)         Triggers and gates
+==========================================  =========================================================
+line marker                                 new line's entry from cycle *m* + 2
+commit applied at the marker                new line's index and entry from the committed
+                                            ``PATTERN_LAST`` and ``PATTERN``, from cycle *m* + 2;
+                                            the old table's entry up to *m* + 1
+commit accepted in cycle *m* + 1            applies at the next line marker; this one uses the old
+                                            table (one accepted in cycle *m* or before applies here)
+index wraps after ``PATTERN_LAST``          index 0 of the new line's table, from cycle *m* + 2
+first line after acquisition starts         entry 0 of the table in use at the marker, from *m* + 2
+sync predicted for cycle *m* + 1 or before  trigger with the previous line's entry
+sync predicted for cycle *m* + 2 or later   trigger with the new line's entry
+acquisition starts (runs from cycle *r*)    outputs from cycle *r* + 1, with the last line's entry
+acquisition stops (stopped from cycle *s*)  outputs 0 from cycle *s* + 1
+commit applied while stopped                the last line's entry is kept; the next line takes its
+                                            entry from the new table
+==========================================  =========================================================
 
 Windowing
 ---------
@@ -134,8 +174,8 @@ acquisition (``CTRL.RUN`` to 1) opens no line: photons before the next
 ``beam_line`` are ``OUTSIDE_LINE``. Stopping acquisition closes the open line.
 The first line after acquisition starts is line 0; each line marker adds 1
 (16 bits, wrapping). The pattern index is 0 for line 0 and advances at each
-later line marker, wrapping after ``TRACK.PATTERN_LAST``. The current pattern
-for triggers and gates is that of the open or last line.
+later line marker, wrapping after ``TRACK.PATTERN_LAST``. Triggers and gates
+use the entry of the open or last line (see Triggers and gates).
 
 Each line records how many pixels it initialized (1 to 256). The line is drained
 and sent as 256 pixels; pixels beyond the count are sent as zeros and the
