@@ -888,18 +888,31 @@ def clock_network(design, clock_ports):
     return network, buffers, drivers
 
 
+def feeds_buffers(design, net_name, buffers):
+    for inst, pin in design.nets[net_name]["connections"]:
+        info = master_pin(design, design.components[inst], pin)
+        if inst in buffers and info is not None and info["direction"] != "OUTPUT":
+            return True
+    return False
+
+
+def trunk_nets(design, network, buffers, drivers):
+    # port nets, and every net with a clock buffer below it, found by walking
+    # up from each net that feeds a buffer through its drivers' inputs
+    trunk = {net_name for net_name in network if drivers[net_name][0] == "port"}
+    for net_name in network:
+        if not feeds_buffers(design, net_name, buffers):
+            continue
+        while net_name not in trunk:
+            trunk.add(net_name)
+            kind, driver = drivers[net_name]
+            net_name = design.components[driver]["nets"]["A" if kind == "buffer" else "CLK"]
+    return trunk
+
+
 def check_trunks(design, clock_ports, layers_allowed, access_layers):
     network, buffers, drivers = clock_network(design, clock_ports)
-    trunk = []
-    for net_name, port in network.items():
-        kind, driver = drivers[net_name]
-        feeds_buffers = False
-        for inst, pin in design.nets[net_name]["connections"]:
-            info = master_pin(design, design.components[inst], pin)
-            if inst in buffers and info is not None and info["direction"] != "OUTPUT":
-                feeds_buffers = True
-        if kind == "port" or (kind == "buffer" and feeds_buffers):
-            trunk.append(net_name)
+    trunk = trunk_nets(design, network, buffers, drivers)
     violations = []
     lengths = defaultdict(float)
     shapes_checked = 0
@@ -1044,8 +1057,8 @@ def main():
     lengths = ", ".join(f"{layer} {length:.0f} um" for layer, length in sorted(trunks["lengths"].items()))
     lines.append(f"Clock network of {' '.join(arguments.clocks)}: {trunks['network']} nets, {trunks['buffers']} buffers; "
                  f"trunk wire {lengths or 'none'}.")
-    lines.append("Trunk nets are the clock nets driven by a clock port, or by a clock buffer that drives other clock "
-                 "buffers.")
+    lines.append("Trunk nets are the clock port nets and every clock net with a clock buffer below it, through "
+                 "buffers, inverters and clock gates.")
     if trunks["violations"]:
         lines.append(f"Trunk violations lie on {trunks['nets_failing']} nets, and {trunks['near_cells']} of the shapes "
                      f"are within 1 um of a cell on their net.")

@@ -37,23 +37,33 @@ def reserved_fault(design):
 
 
 def trunk_fault(design):
-    # the longest trunk wire of the clock port's net, repeated on met2
+    # the longest trunk wire of a gate's tap net or of a buffer net feeding
+    # only gates, repeated on met2
     network, buffers, drivers = rules_report.clock_network(design, ["clk_core"])
-    for net_name in sorted(network, key=lambda name: drivers[name][0] != "port"):
-        net = design.nets[net_name]
-        wires = [(layer, box) for layer, box, kind in net["shapes"] if kind == "wire" and layer in ("met3", "met4")]
-        if not wires:
-            continue
-        layer, box = max(wires, key=lambda item: max(item[1][2] - item[1][0], item[1][3] - item[1][1]))
-        box = [int(round(value)) for value in box]
-        if box[2] - box[0] >= box[3] - box[1]:
-            y = (box[1] + box[3]) // 2
-            text = f"NEW met2 ( {box[0]} {y} ) ( {box[2]} * )"
+    candidates = []
+    for net_name in sorted(rules_report.trunk_nets(design, network, buffers, drivers)):
+        kind, driver = drivers[net_name]
+        if kind == "gate":
+            role = f"tap net of clock gate {driver}"
+        elif kind == "buffer" and not rules_report.feeds_buffers(design, net_name, buffers):
+            role = f"net of buffer {driver}, which feeds only clock gates"
         else:
-            x = (box[0] + box[2]) // 2
-            text = f"NEW met2 ( {x} {box[1]} ) ( * {box[3]} )"
-        return net_name, text, f"met2 copy of a {layer} wire of trunk net {net_name}"
-    raise rules_report.ParseError("no routed trunk net")
+            continue
+        for layer, box, shape_kind in design.nets[net_name]["shapes"]:
+            if shape_kind == "wire" and layer in ("met3", "met4"):
+                length = max(box[2] - box[0], box[3] - box[1])
+                candidates.append((-length, net_name, layer, box, role))
+    if not candidates:
+        raise rules_report.ParseError("no routed gate tap net or buffer net feeding only gates")
+    _, net_name, layer, box, role = min(candidates)
+    box = [int(round(value)) for value in box]
+    if box[2] - box[0] >= box[3] - box[1]:
+        y = (box[1] + box[3]) // 2
+        text = f"NEW met2 ( {box[0]} {y} ) ( {box[2]} * )"
+    else:
+        x = (box[0] + box[2]) // 2
+        text = f"NEW met2 ( {x} {box[1]} ) ( * {box[3]} )"
+    return net_name, text, f"met2 copy of a {layer} wire of trunk net {net_name}, the {role}"
 
 
 def padding_fault(design):
