@@ -60,6 +60,7 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1800
+max_reported_differences: ${EQCHECK_MAX_DIFFERENCES:-16}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
