@@ -105,7 +105,11 @@ in cycle *m* + 1 from state that is settled before the marker, namely the last
 line's index, ``PATTERN_LAST``, whether acquisition has opened a line since it
 started, and the pattern table. While a commit is waiting for a line marker,
 that table and ``PATTERN_LAST`` are the committed ones held in the config
-registers, because they take effect at the marker.
+registers, because they take effect at the marker. Seen from the ports, a
+COMMIT written while acquisition runs is accepted by the core within six
+clk_core cycles of the write's data phase plus three hclk cycles, as a run
+command is (see Registers), so a line marker captured within that
+time may apply the commit or leave it to the next marker.
 
 ==========================================  =========================================================
 Case (marker captured in cycle *m*)         Triggers and gates

@@ -4,7 +4,7 @@ HANDOFF_CORNERS = $(VIEW_CORNERS)
 HANDOFF_MODES := func shift
 HANDOFF_SLACK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_RESETS := core_rst_n:clk_core hresetn:hclk
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 # a script of the router's own timing settings for the timing views
 HANDOFF_VIEW_TCL ?=
 
@@ -15,7 +15,7 @@ HANDOFF_SLACK_TOLERANCE_PS := 10
 HANDOFF_ARC_TOLERANCE_PS := 15
 HANDOFF_ARC_TOLERANCE_PERCENT := 0.25
 
-HANDOFF_FINAL = $(BUILD)/final/$(TOP)
+HANDOFF_FINAL = $(BUILD)/$(LAYOUT)/$(TOP)
 HANDOFF_READBACK = $(HANDOFF_DIR)/readback
 HANDOFF_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 HANDOFF_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

@@ -5,12 +5,18 @@ KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIB = $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-ROUTED_DEF ?= $(BUILD)/final/$(TOP).def
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+ROUTED_DEF ?= $(BUILD)/$(LAYOUT)/$(TOP).def
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 
-# the placed netlist and its chain list stand in until the routed ones exist
+# for release 1.1 the placed netlist and its chain list stand in until the
+# routed ones exist; the ECO's layout has no stand-in
+ifeq ($(LAYOUT),final)
 GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(BUILD)/place/$(TOP).v)
 SCAN_CHAINS ?= $(firstword $(wildcard $(BUILD)/final/scan_chains.txt) $(BUILD)/place/scan_chains.txt)
+else
+GATE_NETLIST ?= $(BUILD)/$(LAYOUT)/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/$(LAYOUT)/scan_chains.txt
+endif
 
 .PHONY: checks checks-bad rules-report rules-report-bad clock-report clock-report-bad \
         scan-shift scan-shift-bad xcheck xcheck-bad
@@ -33,7 +39,7 @@ checks-bad:
 	echo "every check failed on its bad input"
 
 # product rules
-RULES_REPORT ?= $(BUILD)/final/rules_report.txt
+RULES_REPORT ?= $(BUILD)/$(LAYOUT)/rules_report.txt
 RULES_CHECK = python3 scripts/rules_report.py --lef $(CHECK_LEFS)
 
 rules-report:
