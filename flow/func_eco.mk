@@ -55,6 +55,7 @@ $(FUNC_ECO_FINAL).gds: $(FUNC_ECO_FINAL).odb flow/gds.py
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(KIT_GDS)" -rd layer_map=$(GDS_LAYER_MAP) \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-$(FUNC_ECO_FINAL).png: $(FUNC_ECO_FINAL).odb flow/picture.tcl
-	INPUT_DEF=$(FUNC_ECO_FINAL).def PICTURE=$(abspath $@) PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  HIGHLIGHT_PREFIX=eco_ openroad -no_init -no_splash -threads $(THREADS) -log $(@D)/picture.log -exit flow/picture.tcl
+$(FUNC_ECO_FINAL).png: $(FUNC_ECO_FINAL).odb flow/eco_picture.tcl
+	INPUT_DEF=$(FUNC_ECO_FINAL).def ECO_CHANGES_REPORT=$(dir $(FUNC_ECO_DB))changes.txt PICTURE=$(abspath $@) \
+	  PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -log $(@D)/picture.log -exit flow/eco_picture.tcl

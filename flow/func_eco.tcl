@@ -439,35 +439,44 @@ if {$antennas != 0} {
 
 # size of the change against release 1.1
 set end [cell_record]
-set cells_added 0
-set cells_removed 0
-set cells_resized 0
+set cells_added {}
+set cells_removed {}
+set cells_resized {}
 set cells_moved {}
 dict for {name record} $end {
   if {![dict exists $start $name]} {
-    incr cells_added
+    lappend cells_added $name
   } elseif {[lindex [dict get $start $name] 0] ne [lindex $record 0]} {
-    incr cells_resized
+    lappend cells_resized $name
   } elseif {[lrange [dict get $start $name] 1 end] ne [lrange $record 1 end]} {
     lappend cells_moved $name
   }
 }
 dict for {name record} $start {
   if {![dict exists $end $name]} {
-    incr cells_removed
+    lappend cells_removed $name
   }
 }
 set report [open $::env(RESULTS_DIR)/changes.txt w]
-puts $report "cells added $cells_added"
-puts $report "cells removed $cells_removed"
-puts $report "cells resized $cells_resized"
+puts $report "cells added [llength $cells_added]"
+puts $report "cells removed [llength $cells_removed]"
+puts $report "cells resized [llength $cells_resized]"
 puts $report "cells moved [llength $cells_moved]"
-foreach name $cells_moved {
-  puts $report "  moved $name from [lrange [dict get $start $name] 1 end] to [lrange [dict get $end $name] 1 end]"
-}
 puts $report "nets routed again [dict size $all_rerouted]"
+foreach name $cells_added {
+  puts $report "added $name [lindex [dict get $end $name] 0]"
+}
+foreach name $cells_removed {
+  puts $report "removed $name [lindex [dict get $start $name] 0]"
+}
+foreach name $cells_resized {
+  puts $report "resized $name [lindex [dict get $start $name] 0] [lindex [dict get $end $name] 0]"
+}
+foreach name $cells_moved {
+  puts $report "moved $name from [lrange [dict get $start $name] 1 end] to [lrange [dict get $end $name] 1 end]"
+}
 close $report
-puts "functional eco: $cells_added cells added, $cells_removed removed, $cells_resized resized, [llength $cells_moved] moved, [dict size $all_rerouted] nets routed again"
+puts "functional eco: [llength $cells_added] cells added, [llength $cells_removed] removed, [llength $cells_resized] resized, [llength $cells_moved] moved, [dict size $all_rerouted] nets routed again"
 
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
