@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed by reading it against the Mallet-PIE partition hand-off
 sheet, working concrete cases through it. R1 to R14 come from the first review
-of the plan, S1 to S6 from a second one. Each row gives the failing case, its
+of the plan, S1 to S6 from a second one, and T1 to T4 from the review of
+release 1.2's change to the line pattern at the triggers and gates, which
+worked cases through the specification and the patch alone. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
 
@@ -147,3 +149,37 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        length includes the two stages.
      - ``test=ahb_reset``, ``test=reset_min``; the crossing check reads the
        reset's structure
+   * - T1
+     - Line markers captured in two running cycles in a row: the second
+       steps its index from ``pattern_index``, which the first marker has
+       not stepped yet, so triggers and gates follow the wrong entry for the
+       whole line while its header index is right.
+     - medium
+     - The new line's index steps from ``index_next``, the index that the
+       marker of the cycle before is writing.
+     - ``test=line_spacing``
+   * - T2
+     - The specification tied a commit's outcome at a marker to the cycle in
+       which the core accepts it, which no port shows.
+     - low
+     - Interface gives the acceptance bound of a run command for COMMIT, and
+       a marker within it may apply the commit or leave it to the next one.
+     - ``test=commit_switch``
+   * - T3
+     - While no commit is armed, the held hclk pattern table reaches the
+       trigger and gate registers through logic that only the armed select
+       masks, and those registers sample every cycle.
+     - low
+     - None in this release: the select is a register held low whenever a
+       config write can land, and the sign-off's crossing check takes the
+       path as qualified by it. A clk_core copy of the table would cost
+       132 flops in the ECO.
+     - crossing check of the ECO's sign-off
+   * - T4
+     - The trigger and gate registers stand 194 to 657 um from their west
+       pins, so "registered at the pins" holds for the logic, not the
+       layout.
+     - low
+     - None: release 1.1 placed them so, the ECO keeps them, and the 8.1 ns
+       output budget is met at sign-off.
+     - sign-off port budgets

@@ -265,3 +265,63 @@ The clk_core tree's insertion delay at ss is 3.249 ns and its skew
 0.338 ns, 0.251 ns and 0.262 ns under their limits, and the rules report
 finds no clock-trunk shape outside its cell (runs/signoff_release_1_1.rst).
 Release 1.0 stays buildable from its commit.
+
+Release 1.2
+-----------
+
+Release 1.2 changes when the triggers and gates take a new line's pattern
+entry (Interface, Triggers and gates). Release 1.1 formed the entry in the
+cycle after the marker's pin register and registered it once more before the
+output registers, so both outputs followed the new line from cycle *m* + 4
+and the first cycles of every line were excited and gated with the previous
+line's laser set. A commit applied while stopped also changed the last line's
+entry at once. Release 1.2 forms the new entry in cycle *m* + 1, from the last
+line's index, ``PATTERN_LAST`` and the table that applies at the marker, and
+holds it in ``entry`` from the line's opening on.
+
+The change is a functional ECO on release 1.1's routed database. rtl/, tb/ and
+the layout stages of release 1.1 are unchanged, so make rebuilds release 1.1
+byte for byte. The RTL and bench changes are eco/rtl.patch and eco/tb.patch,
+applied to a copy in the build folder (``make func-eco-src``). The ECO stage
+then works as follows:
+
+1. The patched copy is synthesized with the block's synthesis script.
+2. An equivalence run of release 1.1's synthesized netlist against the
+   patched RTL lists the registers whose next state changed:
+   ``u_lines.entry[7:0]``, ``u_tracker.fe_laser_trig[3:0]`` and
+   ``u_tracker.fe_det_gate[3:0]``. The patch adds and removes no register.
+3. Those registers' data cones are copied from the resynthesized netlist
+   (flow/eco_cones.py). Synthesis of the whole design restructures logic far
+   from the change, so a cone signal whose values on 2,048 random patterns
+   equal those of a net that release 1.1 already has is taken from the
+   database rather than copied. The equivalence check of the result against
+   the resynthesized netlist proves each such reuse. The gates left dead are
+   removed.
+4. The new cells start at the mean of the pins that they connect to and are
+   legalized with every other cell locked and with the padding of product
+   rule 2. Registers, macros and the clock tree's cells and nets are held
+   through repair, which first works on estimated wires. Only nets whose pins
+   changed lose their wires and are routed again, with the trunk nets of
+   product rule 1 held. Repair and routing then repeat on extracted wires,
+   aiming at 0.3 ns of setup slack, below release 1.1's worst path.
+5. Fill, the final database, GDS and views are made as for release 1.1.
+
+The size of the change follows from the patch. The goals in the ECO's
+sign-off configuration bound it:
+
+=====================  =========  ====  ===================================================
+Figure                 Expected   Goal  Reason
+=====================  =========  ====  ===================================================
+changed registers      16         --    8 entry bits, 4 triggers, 4 gates
+cone cells copied      299        --    the new index, the 16-to-1 table mux of both tables
+cells added            about 360  450   the cones, with repair's buffers and ties
+cells removed          138        180   the old entry mux and its buffers
+cells resized          about 12   40    drivers of the cones' inputs
+cells moved            0 or 1     5     a cell that repair resizes and sizes back
+=====================  =========  ====  ===================================================
+
+The clock tree, the ports, the pin shapes and order and the outline are
+frozen, and the sign-off compares them with release 1.1's final database. The
+stage stops if a patch needs a register that release 1.1 does not have, since
+such a register would need a scan cell stitched into a chain and a clock from
+a leaf buffer; this change needs none, so the scan chains keep their lengths.

@@ -135,7 +135,7 @@ proc cell_record {} {
 set start [cell_record]
 set clock_nets $::clock_trunk_nets
 set trunks [rule_trunk_nets]
-puts "clock network: [llength $clock_nets] nets, [llength $trunks] of them trunk nets, held while the router works"
+puts "clock network: [llength $clock_nets] nets, [llength $trunks] of them trunk nets; all are held while the router works"
 load_parasitics
 write_timing_report $::env(RESULTS_DIR)/timing_before.rpt "release 1.1 routed database, extracted parasitics"
 set start_setup [worst_slack max]
@@ -276,6 +276,43 @@ foreach inst $added {
 }
 tie_off_constants
 
+# clock wires
+# Every clock net keeps its wires, held while the router works, so a new
+# cell must not stand under a clock net's met1, where the router would find
+# no way into its pins. Placement blockages over those shapes keep the new
+# cells clear of them while they are legalized.
+proc clock_wire_blockages {} {
+  set block [ord::get_db_block]
+  set met1 [[ord::get_db_tech] findLayer met1]
+  set margin 140
+  set blockages {}
+  foreach name $::clock_trunk_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[$via getBottomLayer] ne $met1 && [$via getTopLayer] ne $met1} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ne $met1} {
+        continue
+      }
+      lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+  }
+  return $blockages
+}
+
 # legalize
 # Only cells that the change added or resized move; every other cell is
 # locked where release 1.1 placed it.
@@ -290,7 +327,11 @@ proc legalize_changed {start} {
       $inst setPlacementStatus LOCKED
     }
   }
+  set blockages [clock_wire_blockages]
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   dict for {name placement} $status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -342,15 +383,15 @@ proc reroute_changed {before touched clock_nets} {
   return [dict keys $rerouted]
 }
 
-proc route_changed {trunks} {
-  set held [hold_nets $trunks]
+proc route_changed {clock_nets} {
+  set held [hold_nets $clock_nets]
   set antennas -1
   for {set pass 1} {$antennas != 0 && $pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
     if {$antennas > 0} {
       release_nets $held
       repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
       check_placement -verbose
-      set held [hold_nets $trunks]
+      set held [hold_nets $clock_nets]
     }
     detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
@@ -399,7 +440,7 @@ foreach name $rerouted {
   dict set all_rerouted $name 1
 }
 puts "functional eco: [llength $rerouted] nets routed again"
-set antennas [route_changed $trunks]
+set antennas [route_changed $clock_nets]
 load_parasitics
 
 # repair rounds
@@ -430,7 +471,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set all_rerouted $name 1
   }
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
-  set antennas [route_changed $trunks]
+  set antennas [route_changed $clock_nets]
   load_parasitics
 }
 if {$antennas != 0} {

@@ -229,9 +229,9 @@ Other changes
 
 Each project check now has a fault in sign-off's configuration, planted as
 ``make checks-bad`` plants it: a wire on a reserved track, an SRAM clock pin
-off the tree, a cut scan chain and an unreset flop. The rules report's
-fault cannot be shown caught while the clean layout fails rule 1, so it is
-open in signoff/pending. The equivalence targets are ``make equiv``,
+off the tree, a cut scan chain and an unreset flop. All four are caught on
+the release layout, the rules report's too, since that layout passes rule 1,
+and signoff/pending is removed. The equivalence targets are ``make equiv``,
 ``make equiv-place`` and ``make equiv-bad``. The ECO's check that every port
 keeps its own buffer now passes over cells whose outputs drive nothing,
 which the router's antenna repair places in place of diodes (``antload``).
