@@ -309,16 +309,18 @@ then works as follows:
 The size of the change follows from the patch. The goals in the ECO's
 sign-off configuration bound it:
 
-=====================  =========  ====  ===================================================
-Figure                 Expected   Goal  Reason
-=====================  =========  ====  ===================================================
-changed registers      16         --    8 entry bits, 4 triggers, 4 gates
-cone cells copied      299        --    the new index, the 16-to-1 table mux of both tables
-cells added            about 360  450   the cones, with repair's buffers and ties
-cells removed          138        180   the old entry mux and its buffers
-cells resized          about 12   40    drivers of the cones' inputs
-cells moved            0 or 1     5     a cell that repair resizes and sizes back
-=====================  =========  ====  ===================================================
+=====================  =========  =====  ===================================================
+Figure                 Expected   Goal   Reason
+=====================  =========  =====  ===================================================
+changed registers      16         --     8 entry bits, 4 triggers, 4 gates
+cone cells copied      299        --     the new index and the 16-to-1 mux of both tables
+cells added            about 360  450    the cones, with repair's buffers
+cells removed          138        180    the old entry mux and its buffers
+cells resized          about 13   40     drivers of the cones' inputs
+cells moved            about 6    15     resized cells that no longer fit their site
+nets routed again      about      1,500  nets whose pins changed, and neighbours that the
+                       1,100             router moved to make room
+=====================  =========  =====  ===================================================
 
 The clock tree, the ports, the pin shapes and order and the outline are
 frozen, and the sign-off compares them with release 1.1's final database. The

@@ -17,6 +17,28 @@ start = "$build/final/mallet_pie.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.2 changes the line control's pattern entry and the trigger and gate registers' data cones only"
 
+# size of the change, as the specification states it from the patch
+# (Specification, Release 1.2)
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_removed"
+max = 180
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 15
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 # own checks on a planted fault, on the ECO's layout and netlist
 [[fault]]
 name = "rules_report_reserved_track"
