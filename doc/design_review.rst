@@ -157,7 +157,7 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - medium
      - The new line's index steps from ``index_next``, the index that the
        marker of the cycle before is writing.
-     - ``test=line_spacing``
+     - ``test=pattern_switch``
    * - T2
      - The specification tied a commit's outcome at a marker to the cycle in
        which the core accepts it, which no port shows.

@@ -169,10 +169,12 @@ ns under its limit of 0.6 ns.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
 and met4 only; met1 and met2 of a trunk net lie only inside the cell whose
-pin they reach (product rule 1). The trunk wires have the layers' default
-width and spacing (0.30 um on met3 and met4), as every clock net has, and
-are driven by ``sky130_fd_sc_hd__clkbuf_16`` buffers. The routed block has
-567 trunk nets with 63.5 mm of wire on met3 and 54.1 mm on met4.
+pin they reach (product rule 1). A trunk net is every clock net with a clock
+buffer below it, through buffers, inverters and clock gates. The trunk wires
+have the layers' default width and spacing (0.30 um on met3 and met4), as
+every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
+buffers. The routed block has 690 trunk nets with 74.8 mm of wire on met3 and
+58.0 mm on met4.
 
 The two clocks are asynchronous in functional mode; every crossing goes
 through a synchronizer or is held by a handshake (Specification, Clocks,

@@ -88,7 +88,11 @@ capture cycle of the last sync of slot *k* plus the number of cycles between
 the last two captures of slot 0 syncs as they stand when that sync is
 captured, so that a slot 0 sync counts its own capture. A missed sync counts
 as captured in the cycle in which it was predicted, and its prediction of the
-next sync of its slot uses that number as it stands in that cycle. ``fe_det_gate[c]`` is gate bit *c* of the line
+next sync of its slot uses that number as it stands in that cycle. A capture
+of slot *k* in cycle *t* replaces the slot's prediction from cycle *t* + 3 on,
+because the tracker sees it two cycles late: a trigger that the earlier
+prediction places in cycle *t* + 1 or *t* + 2 still pulses. This happens only
+when the sync interval shortens abruptly. ``fe_det_gate[c]`` is gate bit *c* of the line
 entry in each cycle that follows a cycle in which acquisition ran, and 0
 otherwise. Acquisition runs in a cycle when the core's run state is 1 in it,
 which is also what decides whether a line marker captured in that cycle is

@@ -4,7 +4,9 @@ Verification
 The top-level testbench ``mallet_pie_tb`` (``tb/mallet_pie_tb.sv``) drives
 ``mallet_pie`` only at its ports and checks it against a reference model,
 ``tb/mallet_pie_model_pkg.sv``. Both are written from the interface chapter,
-not from the RTL. The model is a SystemVerilog package: it takes the pins that
+not from the RTL. tb/ holds release 1.1's bench; release 1.2's is tb/ with
+eco/tb.patch applied, in ``build/func_eco/src/tb`` (``make func-eco-src``),
+and this chapter describes it, noting where release 1.1's differs. The model is a SystemVerilog package: it takes the pins that
 the design captures in each clk_core cycle and keeps the sync tracker (slot,
 average period, lock and trigger prediction), the windowing (signed delay,
 phase, one correction, four windows), the line and pixel state, the per-pixel
@@ -29,9 +31,12 @@ The bench checks:
   the header fields, the line order, the 1,025-beat length and ``img_last``;
 * that ``img_valid``, ``img_data`` and ``img_last`` hold while ``img_ready`` is
   low, and that ``img_valid`` is low during core reset;
-* ``fe_det_gate`` and ``fe_laser_trig`` in every cycle once the run state, lock
-  and pattern have been steady for 16 cycles; a missed sync does not pause
-  this check, because the model counts it as captured in its predicted cycle;
+* ``fe_det_gate`` and ``fe_laser_trig`` in every cycle, and both 0 during core
+  reset; each line keeps the pattern entry that it opened with, and the
+  outputs follow it from two cycles after its marker (release 1.1's bench
+  left both outputs unchecked for 16 cycles after each marker, commit and run
+  change); a missed sync does not pause this check, because the model counts
+  it as captured in its predicted cycle;
 * every AHB response: OKAY with no wait state, ERROR as two cycles with
   ``ahb_hreadyout`` low in the first, and ``ahb_hreadyout`` low from the third
   hclk edge after ``hresetn`` falls to the fourth edge after it rises;
@@ -42,7 +47,13 @@ The bench checks:
 The model needs to know when the core applies a run command or a commit. The
 specification gives these moments as bounds, so the bench keeps the photon and
 marker inputs quiet from the CTRL or COMMIT write until the bound has passed
-and then tells the model. For the same reason the sync generator pauses from
+and then tells the model. The two runs of release 1.2 do not wait: the model
+reads the run change from the gates of the next cycle and fails if it is not
+seen within the bound, and for a marker that meets a commit inside its
+window it reads from the gates two cycles later whether the commit applied,
+then checks that a single threshold divides the markers that took it from
+those that did not. The model runs up to two cycles behind the pins while
+such a change is unsettled. For the same reason the sync generator pauses from
 a core reset until six cycles after its release, since a sync caught by the
 reset synchronizer would shift the slot numbering.
 
@@ -82,75 +93,93 @@ cycles each), so no half is reused before it is read.
 Runs
 ----
 
-The bench has ten runs, each selected by ``+test=NAME``. Every run ends with
+The bench has twelve runs, each selected by ``+test=NAME``; release 1.1's
+has the first ten. Every run ends with
 ``BENCH PASS`` only when no check failed. The last column names the findings
 of the design review (``doc/design_review.rst``) that the run covers.
 
-==============  ==================================================================  ==========
-Run             Contents                                                            Review
-==============  ==================================================================  ==========
-``workload``    One photon per channel per cycle, six lines of 256 pixels at the    R4, R14
-                minimum dwell of ceil(64/LANES) cycles with line markers one cycle
-                further apart than 256 dwells, identity matrices, img_ready high.
-                Every line is compared and the figures are printed.
-``core_reset``  core_rst_n alone in mid-traffic with a line on the stream, then a   R3, S1
-                config write and photons and markers in the first cycle after it.
-                Acquisition stays off, COMMIT_NEEDED is set, counters are cleared,
-                and a restart without a commit runs on the defaults (no window).
-                Then four resets in mid-line, each with every photon on one
-                source so that two banks update in every cycle, and a checked
-                line after the last.
-``ahb_reset``   hresetn alone while lines are sent. A transfer in the first cycle   S1, S3, S6
-                after it waits and completes. With a commit taken by the core,
-                config writes get ERROR until COMMIT_BUSY falls, and the commit
-                still applies at the next line marker. A snapshot in flight is
-                dropped.
-``reset_min``   Both resets at their minimum length, alone and together, asserted   R9, S3, S6
-                in each hclk cycle of a commit handshake and of a snapshot
-                handshake, from random traffic (``+seed``). After each: a commit,
-                a snapshot and a checked line.
-``phase``       Placed photons: skew above the delay, a window that ends at 4P, a   R1, S5
-                wrapping window, START = END, phases left outside [0, 4P) after
-                one correction, skews of +2P and -2P, two windows matching, a
-                missed sync, and a sync and photon in one cycle with a negative
-                delay. Then, with every laser enabled, syncs missed singly and
-                two in a row, slot 0 among them, with every trigger compared
-                across each gap.
-``counts``      Two pixels of 66,000 and 33,000 cycles, giving counts from 32,768   R2
-                up to saturation under identity, off-diagonal and negative
-                matrices, including -2.0 and 1.99994. Then four random matrices,
-                one a line, on mixed photons at dwells of ceil(64/LANES), 40,
-                1,100 and 20,000 cycles (256, 128, 40 and 2 pixels), giving
-                counts from 0 to several thousand, with short img_ready stalls
-                as in the stall run.
-``lines``       Acquisition started in mid-line; lines of 256, 200 and 260 pixels;  R3, S2
-                pixel and line markers in one cycle; the first line after a core
-                reset, after hresetn and after a restart.
-``stall``       Full rate on source 0 at a dwell of ceil(64/LANES) + 2, an          R4
-                img_ready stall of 400 cycles and 30% random stalls: the lag to
-                the last beat must be back within one line and pixels must come
-                every ceil(64/LANES) cycles while img_ready is high. Then a dwell
-                of ceil(64/LANES) - 1: every line keeps 1,025 beats, the lost
-                pixels are zeros, LINE_OVERRUNS counts the lines and OVERRUN is
-                set in the next header. Last, with four windows and a random
-                matrix, img_ready low at random for 1 to 3 cycles and one stall
-                in eight for 4 to 24, often enough that the output backs up
-                into the correction: three lines at the minimum dwell, then
-                three lines of 24 pixels at 700 cycles on mixed photons, so
-                that counts above 255 pass through a correction that holds.
-                No pixel may be lost.
-``commit``      A commit at a line marker under full-rate photons with different    R6, R7, S4
-                skews, windows, patterns and coefficients; a stop with a commit
-                pending, which sends the last line with STOPPED and applies the
-                commit; a commit while stopped with two lines still draining; a
-                commit and a RUN write back to back.
-``status``      Every counter moved and compared; a snapshot swept over each cycle  R9
-                of a counter update and of a core reset; ERROR for hsize,
-                unaligned and unmapped addresses, for busy COMMIT, CTRL and SNAPSH
-                writes, for config writes while COMMIT_BUSY and for writes during
-                core reset; writes to read-only registers; unused bits; a lock
-                loss.
-==============  ==================================================================  ==========
+==================  ==================================================================  ==========
+Run                 Contents                                                            Review
+==================  ==================================================================  ==========
+``workload``        One photon per channel per cycle, six lines of 256 pixels at the    R4, R14
+                    minimum dwell of ceil(64/LANES) cycles with line markers one cycle
+                    further apart than 256 dwells, identity matrices, img_ready high.
+                    Every line is compared and the figures are printed.
+``core_reset``      core_rst_n alone in mid-traffic with a line on the stream, then a   R3, S1
+                    config write and photons and markers in the first cycle after it.
+                    Acquisition stays off, COMMIT_NEEDED is set, counters are cleared,
+                    and a restart without a commit runs on the defaults (no window).
+                    Then four resets in mid-line, each with every photon on one
+                    source so that two banks update in every cycle, and a checked
+                    line after the last.
+``ahb_reset``       hresetn alone while lines are sent. A transfer in the first cycle   S1, S3, S6
+                    after it waits and completes. With a commit taken by the core,
+                    config writes get ERROR until COMMIT_BUSY falls, and the commit
+                    still applies at the next line marker. A snapshot in flight is
+                    dropped.
+``reset_min``       Both resets at their minimum length, alone and together, asserted   R9, S3, S6
+                    in each hclk cycle of a commit handshake and of a snapshot
+                    handshake, from random traffic (``+seed``). After each: a commit,
+                    a snapshot and a checked line.
+``phase``           Placed photons: skew above the delay, a window that ends at 4P, a   R1, S5
+                    wrapping window, START = END, phases left outside [0, 4P) after
+                    one correction, skews of +2P and -2P, two windows matching, a
+                    missed sync, and a sync and photon in one cycle with a negative
+                    delay. Then, with every laser enabled, syncs missed singly and
+                    two in a row, slot 0 among them, with every trigger compared
+                    across each gap.
+``counts``          Two pixels of 66,000 and 33,000 cycles, giving counts from 32,768   R2
+                    up to saturation under identity, off-diagonal and negative
+                    matrices, including -2.0 and 1.99994. Then four random matrices,
+                    one a line, on mixed photons at dwells of ceil(64/LANES), 40,
+                    1,100 and 20,000 cycles (256, 128, 40 and 2 pixels), giving
+                    counts from 0 to several thousand, with short img_ready stalls
+                    as in the stall run.
+``lines``           Acquisition started in mid-line; lines of 256, 200 and 260 pixels;  R3, S2
+                    pixel and line markers in one cycle; the first line after a core
+                    reset, after hresetn and after a restart.
+``stall``           Full rate on source 0 at a dwell of ceil(64/LANES) + 2, an          R4
+                    img_ready stall of 400 cycles and 30% random stalls: the lag to
+                    the last beat must be back within one line and pixels must come
+                    every ceil(64/LANES) cycles while img_ready is high. Then a dwell
+                    of ceil(64/LANES) - 1: every line keeps 1,025 beats, the lost
+                    pixels are zeros, LINE_OVERRUNS counts the lines and OVERRUN is
+                    set in the next header. Last, with four windows and a random
+                    matrix, img_ready low at random for 1 to 3 cycles and one stall
+                    in eight for 4 to 24, often enough that the output backs up
+                    into the correction: three lines at the minimum dwell, then
+                    three lines of 24 pixels at 700 cycles on mixed photons, so
+                    that counts above 255 pass through a correction that holds.
+                    No pixel may be lost.
+``commit``          A commit at a line marker under full-rate photons with different    R6, R7, S4
+                    skews, windows, patterns and coefficients; a stop with a commit
+                    pending, which sends the last line with STOPPED and applies the
+                    commit; a commit while stopped with two lines still draining; a
+                    commit and a RUN write back to back.
+``status``          Every counter moved and compared; a snapshot swept over each cycle  R9
+                    of a counter update and of a core reset; ERROR for hsize,
+                    unaligned and unmapped addresses, for busy COMMIT, CTRL and SNAPSH
+                    writes, for config writes while COMMIT_BUSY and for writes during
+                    core reset; writes to read-only registers; unused bits; a lock
+                    loss.
+``pattern_switch``  Syncs three cycles apart with every laser enabled, a line marker    T1
+                    in each cycle of the twelve-cycle sequence, so that a trigger is
+                    predicted in the marker's cycle and one to three cycles after
+                    it; markers one, two and three cycles apart; six stops and
+                    starts among markers two or three cycles apart; a change to
+                    syncs four cycles apart and six syncs that show a miss one cycle
+                    after the previous sync, before the missed prediction fires.
+                    Lines this short overrun the drain: a header may skip only lines
+                    whose half was reused and closed again, must skip those reused
+                    long before, must carry OVERRUN after a skip, and LINE_OVERRUNS
+                    is bounded by the skipped and the closed lines.
+``commit_switch``   Eighteen commits over three tables (PATTERN_LAST 3, 1 and 5, no     T1, T2
+                    gate shared between tables), each with a line marker 0 to 17
+                    cycles after COMMIT, across index wraps; the markers that apply
+                    the commit must follow those that do not; a commit while stopped,
+                    then a restart that keeps the last line's entry until a line
+                    opens.
+==================  ==================================================================  ==========
 
 The runs are listed in ``design.json`` as plusargs, with ``+seed=7`` for
 ``reset_min``.
@@ -188,10 +217,13 @@ with the number of builds passed and failed.
 Mutants
 -------
 
-The sign-off mutant check with these runs caught 30 of the 30 drawn mutants
-and 19 of the 20 drawn in control logic, besides three proved equivalent. The
-survivor is the lost reset of ``update8_valid`` in bank 3. With it, the SRAM
-accesses of all ten runs were the same as without it, as were the outputs of
+The sign-off mutant check with the twelve runs on release 1.2's RTL caught
+30 of the 30 drawn mutants and 19 of the 20 drawn in control logic, besides
+three proved equivalent, as the ten runs did on release 1.1's. No mutant of
+that draw falls in the new pattern entry logic of ``line_control``, so the
+draw does not measure the new runs. The survivor is the lost reset of
+``update8_valid`` in bank 3. With it, the SRAM accesses of all ten runs of
+release 1.1 were the same as without it, as were the outputs of
 core_reset under 40 seeds and of reset_min under 18, which together assert
 core_rst_n in mid-line with bank 3 updating in every cycle. No port or SRAM
 pin was seen to depend on it. Reading the RTL explains why: the register
@@ -212,14 +244,16 @@ tracker or a scan is running, does not depend on the slot numbering after a
 lock loss, and does not close lines faster than the stream can send 1,025
 beats each. Scan shift and gate-level runs are outside this bench.
 
-Syncs in the bench come at even intervals, so a miss is always seen after its
-predicted cycle has passed. The case in which the next sync shows a miss
-before its prediction fires, which the tracker handles by waiting for the
-prediction, is not run. The specification gives no latency from a line
-marker, commit or run change to a new pattern at ``fe_laser_trig`` and
-``fe_det_gate``, so those outputs are left unchecked for 16 cycles after each
-(the ``status`` run has a marker at which the model expects the new pattern's
-trigger four cycles before the design gives it).
+The run changes and a commit's acceptance have no pin, so the two runs of
+release 1.2 take them from the gates: a shift of one cycle of both inside the
+specified bound would pass, and while the line entry has no gate set (before
+the first line after a reset) a run change is assumed at the bound. The commit
+window is the bench's own 4 hclk plus 8 clk_core cycles, and a commit applied
+while stopped is not timed. In those two runs photons are off, so a line whose
+pixels were zeroed while it was read looks like any other, LINE_OVERRUNS is
+only bounded, OVERRUN is required after a skipped line but never checked
+absent, and the drain's 64-cycle margin in the skip rule is the bench's own
+figure.
 
 The bench sets its own time unit (1 ns) and precision (1 ps), so that its
 clocks are the same in any simulator; without it, one simulator's default of
