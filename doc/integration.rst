@@ -4,9 +4,9 @@ Integration notes
 ``mallet_pie`` is handed to chip integration as one hardened block in
 sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
 final database and the last sign-off run of the same layout, and lists them
-in ``build/handoff/MANIFEST.rst``. None of them is committed. The figures
-below are from the release 1.1 run at commit f629a56
-(runs/signoff_release_1_1.rst).
+in ``build/handoff/MANIFEST.rst``. None of them is committed. The block is
+release 1.2, a functional ECO on release 1.1, and the figures below are from
+the release 1.2 run at commit cb47021 (runs/signoff_release_1_2.rst).
 
 Views
 -----
@@ -37,7 +37,7 @@ Each port arc of a Liberty view (setup and hold at inputs, clock-to-output
 at outputs) must agree with the flat timing of the netlist and SPEF at that
 corner within 15 ps or 0.25% of the arc, whichever is larger. The views'
 tables hold three input slews, and at ss an arc read from them lay up to
-10.6 ps from flat timing.
+10.7 ps from flat timing.
 
 The timing views cover functional mode only. Their setup and hold arcs
 include the block's 5% on-chip-variation derate, and their clock-to-output
@@ -157,14 +157,14 @@ own registers to the block's uses these figures:
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, port registers      2.953     1.658     1.096
-hclk, port registers          3.762     2.064     1.353
-clk_core insertion, latest    3.249     1.806     1.201
-clk_core skew                 0.338     0.170     0.124
+clk_core, port registers      2.958     1.661     1.098
+hclk, port registers          3.793     2.081     1.362
+clk_core insertion, latest    3.275     1.825     1.201
+clk_core skew                 0.363     0.189     0.123
 ============================  ========  ========  ========
 
 Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The insertion delay
-of clk_core is 0.251 ns under its limit of 3.5 ns at ss, and its skew 0.262
+of clk_core is 0.225 ns under its limit of 3.5 ns at ss, and its skew 0.237
 ns under its limit of 0.6 ns.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
@@ -211,12 +211,27 @@ every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
 the IR-drop analysis are estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 changes when ``fe_laser_trig`` and ``fe_det_gate`` take a new
+line's pattern entry: two cycles after the line marker's capture, and the
+entry is kept for the line (Interface, Triggers and gates). A parent that
+relies on release 1.1's timing of those outputs must follow the new one. The
+port list, pins, pin order, outline, supplies and clock tree are those of
+release 1.1, and the sign-off's frozen check compares them with release
+1.1's database. The timing views, netlists, SPEF and GDS are renewed; port
+arcs moved by the new logic behind the trigger and gate registers and by the
+changed wiring, not by any change at the pins.
+
 Sign-off
 --------
 
-The block is signed off at release 1.1: the sign-off command passed on the
-release run (SIGNOFF PASS, 30 checks) and again with its release bars
-(``signoff run --release``, 31 checks), the project's rules report, clock,
+The block is signed off at release 1.2: the sign-off command passed on the
+release run with the ECO's configuration (SIGNOFF PASS, 31 checks, with the
+frozen check and the goals on the size of the change) and again with its
+release bars (``signoff run --release``), the project's rules report, clock,
 scan-shift and four-state checks passed, and no block wire lies on a
-reserved track. The estimates above (IR drop with ideal feeds, the SRAM's
-typical-only view) stand as stated.
+reserved track. Release 1.1's own configuration (``make
+signoff-release-1-1``) still signs off release 1.1. The estimates above (IR
+drop with ideal feeds, the SRAM's typical-only view) stand as stated.

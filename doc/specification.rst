@@ -327,3 +327,13 @@ frozen, and the sign-off compares them with release 1.1's final database. The
 stage stops if a patch needs a register that release 1.1 does not have, since
 such a register would need a scan cell stitched into a chain and a clock from
 a leaf buffer; this change needs none, so the scan chains keep their lengths.
+
+Release 1.2 is commit cb47021. Its run from a clean checkout rebuilt release
+1.1 byte for byte, made the ECO on it and signed off the ECO'd block
+(SIGNOFF PASS, 31 checks, with the frozen check and the goals), and every
+project check and the hand-off read-back passed. The change measured 357
+cells added, 138 removed, 13 resized, 6 moved and 1,122 nets routed again;
+setup and hold kept release 1.1's worst paths (+0.366 ns and +0.076 ns), and
+the clk_core tree's insertion and skew at ss are 3.275 ns and 0.363 ns
+(runs/signoff_release_1_2.rst).
+

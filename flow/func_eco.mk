@@ -14,7 +14,7 @@ export ECO_PLACE_ROUNDS := 20
 # setup margin for the new cones, below release 1.1's worst path (0.366 ns at sign-off)
 export ECO_SETUP_MARGIN := 0.3
 
-.PHONY: func-eco-src func-eco-changes func-eco func-eco-final func-eco-gds func-eco-picture func-eco-checks
+.PHONY: func-eco-src func-eco-changes func-eco func-eco-final func-eco-gds func-eco-picture func-eco-routed-picture
 
 func-eco-src: $(FUNC_ECO_SRC)/applied
 func-eco-changes: $(FUNC_ECO_CHANGES)
@@ -59,3 +59,10 @@ $(FUNC_ECO_FINAL).png: $(FUNC_ECO_FINAL).odb flow/eco_picture.tcl
 	INPUT_DEF=$(FUNC_ECO_FINAL).def ECO_CHANGES_REPORT=$(dir $(FUNC_ECO_DB))changes.txt PICTURE=$(abspath $@) \
 	  PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -log $(@D)/picture.log -exit flow/eco_picture.tcl
+
+# the routed ECO'd block, small enough to commit
+func-eco-routed-picture: $(FUNC_ECO_FINAL)_routed.png
+
+$(FUNC_ECO_FINAL)_routed.png: $(FUNC_ECO_FINAL).odb flow/picture.tcl
+	INPUT_DEF=$(FUNC_ECO_FINAL).def PICTURE=$(abspath $@) PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -log $(@D)/routed_picture.log -exit flow/picture.tcl

@@ -151,3 +151,45 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
+   * - functional ECO trial 1c: whole cones copied, repair before routing
+       (signoff_release_1_2.rst)
+     - before 43887d3 (copy)
+     - ECO stage, frozen and equivalence checks
+     - +0.024 (flow)
+     - 0
+     -
+     - +0.065 (ff, flow)
+     - 0
+     - 0
+     - 770 cells added
+   * - functional ECO trial 3: cone reuse, repair without cell moves; clock
+       slew at tt 184.7 ps failed (signoff_release_1_2.rst)
+     - 43887d3 (copy)
+     - GDS, sign-off
+     - +0.360
+     - 0
+     -
+     - +0.075 (ff)
+     - 0
+     - 0
+     - 355 cells added
+   * - functional ECO trial 4: every clock net held (signoff_release_1_2.rst)
+     - 02825a0 (copy)
+     - GDS, partial sign-off
+     - +0.311 (flow)
+     - 0
+     -
+     - +0.064 (ff, flow)
+     - 0
+     - 0
+     - 358 cells added
+   * - release 1.2, clean checkout (signoff_release_1_2.rst)
+     - cb47021
+     - GDS, sign-off, hand-off
+     - +0.366
+     - 0
+     -
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 46.5%

@@ -17,3 +17,21 @@ mallet_pie,setup_slack_ns,0.365564
 mallet_pie,synth_cells,38665
 mallet_pie,timed_endpoints,48156
 mallet_pie,wire_length_um,3.12773e+06
+mallet_pie_eco,bench_lanes,12
+mallet_pie_eco,bench_line_latency_cycles,9
+mallet_pie_eco,bench_photons_lost,0
+mallet_pie_eco,bench_pixel_cycles,6
+mallet_pie_eco,cell_area_um2,581740
+mallet_pie_eco,core_area_um2,6.28958e+06
+mallet_pie_eco,die_area_um2,6.34246e+06
+mallet_pie_eco,excepted_endpoints,8750
+mallet_pie_eco,exceptions,13
+mallet_pie_eco,hold_slack_ns,0.076221
+mallet_pie_eco,max_delays_ns,48.75
+mallet_pie_eco,period_ns,12.5
+mallet_pie_eco,pixel_interval_excess,60
+mallet_pie_eco,power_mw,128.905
+mallet_pie_eco,setup_slack_ns,0.365564
+mallet_pie_eco,synth_cells,38786
+mallet_pie_eco,timed_endpoints,48156
+mallet_pie_eco,wire_length_um,3.16357e+06
