@@ -33,9 +33,10 @@ the equivalence run that lists the changed registers, the ECO stage, fill and
 GDS); the sign-off took 38.4 minutes (DRC 35 of them) and the whole ``make
 signoff`` 56.2 minutes with the project's checks. ``make handoff`` took 1.4
 minutes. The faults check planted the four faults in the ECO's layout and
-netlist, and each check failed on its own (187 s). ``signoff run --release`` on the same build then passed the release bars,
-the record check comparing 20 figures with runs/signoff.csv (SIGNOFF PASS,
-32 checks, 36.0 minutes).
+netlist, and each check failed on its own (187 s). ``signoff run
+--release`` on the same build then passed the release bars, the record check
+comparing 20 figures with runs/signoff.csv (SIGNOFF PASS, 32 checks, 36.0
+minutes).
 
 The change
 ----------
@@ -44,9 +45,12 @@ The equivalence run of release 1.1's synthesized netlist against the patched
 RTL found 16 registers with a new next state: ``u_lines.entry[7:0]``,
 ``u_tracker.fe_laser_trig[3:0]`` and ``u_tracker.fe_det_gate[3:0]``. It left
 three points undecided after its first difference (``ahb_hrdata[7]`` and two
-AHB registers), which the equivalence of the result decides: sign-off's
-equiv check proved the final netlist equal to the resynthesized one and its
-rtl check equal to the patched RTL.
+AHB registers), which the equivalence of the result decides. Sign-off's
+equiv check proved the final netlist equal to the resynthesized one; its rtl
+check matched it to the patched RTL by proof except at 622 of 32,287 compare
+points, which rest on 20,000 random cycles. ``make equiv-func-eco`` on the
+same build proved the final netlist equal to the patched RTL in functional
+mode (EQUIVALENT, 14 seconds).
 
 ====================  =======  ==========================================================
 Figure                Value    Notes
