@@ -9,7 +9,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 
-.PHONY: equiv equiv-bad equiv-place equiv-func-eco early early-synth unit-cells
+.PHONY: equiv equiv-bad equiv-place early early-synth unit-cells
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -52,24 +52,3 @@ export PRE_GLOBAL_ROUTE_TCL := tools/route_hooks.tcl
 
 # four-state simulation of a file list: $(call SIM_FOUR_STATE,FILE_LIST,TOP,SEED)
 SIM_FOUR_STATE = $(SIM) sim -nospecify -f $(1) --top $(2) --seed $(3)
-
-# release 1.2: synthesis of the patched copy, and the registers whose next
-# state the patch changes, from release 1.1's netlist against the patched RTL
-$(FUNC_ECO_SYNTH): tools/synth.tcl constraints/$(TOP)_func.sdc $(FUNC_ECO_SRC)/applied
-	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(@D) $(SYNTH_THREADS) $(FUNC_ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-04[07]|ERROR' $(@D)/synth.log || true
-
-# the checker stops at its first 16 differences unless told otherwise
-$(FUNC_ECO_POINTS): $(SYNTH_NETLIST) $(FUNC_ECO_SRC)/applied tools/eqcheck.sh tools/eco_points.py
-	status=0; EQCHECK_MAX_DIFFERENCES=100000 tools/eqcheck.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(FUNC_ECO)/eqcheck_points \
-	  $(SYNTH_THREADS) $(FUNC_ECO_RTL) > $(FUNC_ECO)/eqcheck_points.log 2>&1 || status=$$?; \
-	  tail -3 $(FUNC_ECO)/eqcheck_points.log; test $$status -eq 1
-	python3 tools/eco_points.py $(FUNC_ECO)/eqcheck_points/report.json $@
-
-# the ECO'd netlist against the patched RTL, functional mode
-equiv-func-eco: $(FUNC_ECO_FINAL).odb
-	tools/eqcheck.sh $(FUNC_ECO_FINAL).v $(FUNC_ECO)/synth/stages $(BUILD)/eqcheck/func_eco $(SYNTH_THREADS) $(FUNC_ECO_RTL)
-
-# router settings for the functional ECO's repairs
-export FUNC_ECO_HOOKS_TCL := tools/eco_hooks.tcl
