@@ -9,14 +9,12 @@ TOP := mallet_pie
 BUILD := build
 THREADS ?= 8
 
-# the layout that checks, sign-off and hand-off judge: release 1.2, the
-# functional ECO on release 1.1 (LAYOUT=final SIGNOFF_NAME=$(TOP) for release 1.1)
-LAYOUT ?= func_eco/final
-SIGNOFF_NAME ?= $(TOP)_eco
+# the layout that checks, sign-off and hand-off judge
+LAYOUT ?= final
+SIGNOFF_NAME ?= $(TOP)
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-include flow/func_eco.mk
 include tools/tools.mk
 include flow/layout.mk
 include flow/handoff.mk
@@ -24,7 +22,7 @@ include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
 
-.PHONY: all lint bench synth place views ci signoff signoff-release-1-1 clean
+.PHONY: all lint bench synth place views ci signoff clean
 
 all: place
 
@@ -45,20 +43,12 @@ bench:
 ci:
 	bash .ci/run
 
-# sign-off of release 1.2 in both modes at every corner, then the project's
-# own checks on its layout; SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The build remakes release 1.1 to its GDS and the ECO from it.
-signoff: views gds func-eco-gds
-	status=0; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks LAYOUT=func_eco/final SIGNOFF_NAME=$(TOP)_eco || status=1; \
-	exit $$status
-
-# release 1.1's own sign-off, kept runnable
-signoff-release-1-1: views gds
+# sign-off in both modes at every corner, then the project's own checks on
+# the layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
+signoff: views gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks LAYOUT=final SIGNOFF_NAME=$(TOP) CHECKS_DIR=$(BUILD)/checks/release_1_1 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 clean:

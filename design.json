@@ -66,7 +66,9 @@
       "+test=lines",
       "+test=stall",
       "+test=commit",
-      "+test=status"
+      "+test=status",
+      "+test=pattern_switch",
+      "+test=commit_switch"
     ]
   },
   "spec": "doc/interface.rst",

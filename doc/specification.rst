@@ -279,11 +279,12 @@ entry at once. Release 1.2 forms the new entry in cycle *m* + 1, from the last
 line's index, ``PATTERN_LAST`` and the table that applies at the marker, and
 holds it in ``entry`` from the line's opening on.
 
-The change is a functional ECO on release 1.1's routed database. rtl/, tb/ and
-the layout stages of release 1.1 are unchanged, so make rebuilds release 1.1
-byte for byte. The RTL and bench changes are eco/rtl.patch and eco/tb.patch,
-applied to a copy in the build folder (``make func-eco-src``). The ECO stage
-then works as follows:
+The change is a functional ECO on release 1.1's routed database. In release
+1.2's commit, rtl/, tb/ and the layout stages of release 1.1 are unchanged, so
+make rebuilds release 1.1 byte for byte, and the RTL and bench changes are
+patches applied to a copy in the build folder. From release 1.3 on, both
+changes are part of rtl/ and tb/, and the ECO stage described here stands in
+release 1.2's commit only. The ECO stage works as follows:
 
 1. The patched copy is synthesized with the block's synthesis script.
 2. An equivalence run of release 1.1's synthesized netlist against the

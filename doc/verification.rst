@@ -4,9 +4,8 @@ Verification
 The top-level testbench ``mallet_pie_tb`` (``tb/mallet_pie_tb.sv``) drives
 ``mallet_pie`` only at its ports and checks it against a reference model,
 ``tb/mallet_pie_model_pkg.sv``. Both are written from the interface chapter,
-not from the RTL. tb/ holds release 1.1's bench; release 1.2's is tb/ with
-eco/tb.patch applied, in ``build/func_eco/src/tb`` (``make func-eco-src``),
-and this chapter describes it, noting where release 1.1's differs. The model is a SystemVerilog package: it takes the pins that
+not from the RTL. tb/ holds release 1.2's bench, which releases 1.2 and 1.3
+share, and this chapter describes it, noting where release 1.1's differs. The model is a SystemVerilog package: it takes the pins that
 the design captures in each clk_core cycle and keeps the sync tracker (slot,
 average period, lock and trigger prediction), the windowing (signed delay,
 phase, one correction, four windows), the line and pixel state, the per-pixel

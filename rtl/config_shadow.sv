@@ -30,6 +30,7 @@ module config_shadow
   output logic          coef_idle_ok,
 
   output logic          run,
+  output logic          commit_armed,
   output logic          commit_busy,
   output logic          commit_ack,
   output logic          run_ack,
@@ -164,6 +165,7 @@ module config_shadow
     end
   end
 
+  assign commit_armed = armed;
   assign coef_new_epoch = cfg_epoch;
   assign coef_idle_ok = coef_pending && idle_cycles == 4'd0;
 

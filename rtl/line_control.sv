@@ -8,6 +8,9 @@ module line_control
   input  logic         run,
   input  logic [127:0] pattern,
   input  logic [3:0]   pattern_last,
+  input  logic [127:0] cfg_pattern,
+  input  logic [3:0]   cfg_pattern_last,
+  input  logic         commit_armed,
   input  logic         cfg_epoch,
   output logic         marker_c1,
   output logic [3:0]   pattern_laser,
@@ -129,7 +132,6 @@ module line_control
   // loaded, so it wraps at the new line's PATTERN_LAST.
   logic [3:0] pattern_index;
   logic [3:0] index_next;
-  logic [7:0] entry;
 
   always_comb begin
     index_next = pattern_index;
@@ -145,15 +147,49 @@ module line_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pattern_index <= '0;
-      entry <= '0;
     end else begin
       pattern_index <= index_next;
-      entry <= pattern[8*index_next +: 8];
     end
   end
 
-  assign pattern_laser = entry[3:0];
-  assign pattern_gate = entry[7:4];
+  // cycle 1: pattern entry of the new line
+  // The triggers and gates take the new entry straight from the marker, so
+  // it is formed from state that is settled before the marker. A commit
+  // that applies at this marker loads its held settings at the end of the
+  // cycle, so while one is armed the entry comes from them.
+  logic [127:0] table_open;
+  logic [3:0]   last_open;
+  logic [3:0]   index_open;
+  logic [7:0]   entry_open;
+  logic [7:0]   entry;
+  logic [7:0]   line_entry;
+
+  assign table_open = commit_armed ? cfg_pattern : pattern;
+  assign last_open = commit_armed ? cfg_pattern_last : pattern_last;
+
+  // index_next is the last line's index even while a marker of the cycle
+  // before has not stepped pattern_index yet
+  always_comb begin
+    if (restart || start_event || index_next >= last_open) begin
+      index_open = '0;
+    end else begin
+      index_open = index_next + 4'd1;
+    end
+  end
+
+  assign entry_open = table_open[8*index_open +: 8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else if (line_event) begin
+      entry <= entry_open;
+    end
+  end
+
+  assign line_entry = line_event ? entry_open : entry;
+  assign pattern_laser = line_entry[3:0];
+  assign pattern_gate = line_entry[7:4];
 
   // delay to cycle 5
   // Stage 1 is the line state itself and stages 2 to 4 follow it, so that

@@ -79,6 +79,7 @@ module mallet_pie
   logic         run_ack;
   logic         snap_ack;
   logic         run;
+  logic         commit_armed;
   logic         commit_needed;
   logic         core_active;
   logic [255:0] snap_data;
@@ -159,6 +160,7 @@ module mallet_pie
     .coef_new_epoch(coef_new_epoch),
     .coef_idle_ok(coef_idle_ok),
     .run(run),
+    .commit_armed(commit_armed),
     .commit_busy(commit_busy),
     .commit_ack(commit_ack),
     .run_ack(run_ack),
@@ -250,6 +252,9 @@ module mallet_pie
     .run(run),
     .pattern(pattern),
     .pattern_last(pattern_last),
+    .cfg_pattern(cfg_pattern),
+    .cfg_pattern_last(cfg_pattern_last),
+    .commit_armed(commit_armed),
     .cfg_epoch(cfg_epoch),
     .marker_c1(marker_c1),
     .pattern_laser(pattern_laser),

@@ -1,4 +1,4 @@
-# release 1.1; release 1.2, the functional ECO, is signed off by mallet_pie_eco.toml
+# the block, built from rtl/
 include = ["signoff/mallet_pie.limits.toml", "signoff/mallet_pie.common.toml"]
 design = "design.json"
 

@@ -8,8 +8,7 @@ SRAM_LIB = $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 ROUTED_DEF ?= $(BUILD)/$(LAYOUT)/$(TOP).def
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 
-# for release 1.1 the placed netlist and its chain list stand in until the
-# routed ones exist; the ECO's layout has no stand-in
+# the placed netlist and its chain list stand in until the routed ones exist
 ifeq ($(LAYOUT),final)
 GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(BUILD)/place/$(TOP).v)
 SCAN_CHAINS ?= $(firstword $(wildcard $(BUILD)/final/scan_chains.txt) $(BUILD)/place/scan_chains.txt)
