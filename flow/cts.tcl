@@ -60,10 +60,33 @@ set hub_x [dict create \
 set corridor_x [dict get $hub_x corridor]
 
 # clock gates
-# Each gate of clk_core moves to the centroid of the registers behind it, so
+# Each gate of clk_core moves to the centroid of the clock pins behind it, so
 # that the tree it drives is as shallow as a tap's. Legalization follows with
 # the trunk's. The many small gates of hclk stay, since their trees are
 # shallow already.
+proc gate_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc macro_gate {inst} {
+  set loads [gate_loads $inst]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   set inst [$iterm getInst]
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -72,13 +95,11 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
+  foreach load [gate_loads $inst] {
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
   }
   if {$count > 0} {
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
@@ -93,6 +114,7 @@ set clock_net [$clock_port getNet]
 set column_loads [dict create]
 set balance_heads [dict create]
 set core_gates {}
+set macro_gates {}
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -106,7 +128,14 @@ foreach iterm [$clock_net getITerms] {
       set best [expr {abs($x - $column_x)}]
     }
   }
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [macro_gate $inst]} {
+    # an SRAM port's gate drives its pin alone and stands in the place of a
+    # tap; sized up as the others, since a trunk net is its input
+    $inst swapMaster $gate_master
+    lappend macro_gates $inst
+    dict lappend column_loads $nearest [list macro_gate [list $iterm] $x $y]
+    dict lappend balance_heads clk_core [list [$inst getName] CLK GCLK]
+  } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     # sized up to drive the root of the tree behind it
     $inst swapMaster $gate_master
     lappend core_gates $inst
@@ -186,6 +215,9 @@ dict for {column loads} $column_loads {
   set groups [split_groups $sinks $::env(CLOCK_TAP_SINKS) [expr {$::env(CLOCK_TAP_SPAN) * $dbu}]]
   foreach macro_pin [lsearch -all -inline -index 0 $loads macro] {
     lappend groups [list $macro_pin]
+  }
+  foreach gate [lsearch -all -inline -index 0 $loads macro_gate] {
+    lappend heads [list tap [lindex $gate 1] [lindex $gate 2] [lindex $gate 3]]
   }
   foreach group $groups {
     set name tap_${column}_$index
@@ -356,7 +388,7 @@ foreach net $trunk_nets {
 # hclk from its pin, and gives its nets no non-default rule either.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates} {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates && $inst ni $macro_gates} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -372,6 +404,51 @@ report_cts -out_file $::env(RESULTS_DIR)/cts.rpt
 # legalization
 detailed_placement
 check_placement -verbose
+
+# leaf sizes
+# A leaf is a clock buffer with a register or an SRAM pin on its net. The
+# tree builder and the gate leaves above use clkbuf_16 where a clkbuf_8
+# drives the same load within the slew aim, at half the internal power and
+# input capacitance. Each leaf gets the smallest cell of CLOCK_LEAF_CELLS
+# whose slowest pin on its net stays within CLOCK_LEAF_SLEW at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_masters [lmap name $::env(CLOCK_LEAF_CELLS) {[ord::get_db] findMaster $name}]
+set trunk_names [dict create]
+foreach name $trunk_buffers {
+  dict set trunk_names $name 1
+}
+set leaf_sizes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {__clkbuf_[0-9]+$} [$master getName]] || [dict exists $trunk_names [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set pins [get_pins -of_objects [get_nets [$net getName]]]
+  foreach candidate $leaf_masters {
+    $inst swapMaster $candidate
+    set slew 0.0
+    foreach pin $pins {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $::env(CLOCK_LEAF_SLEW)} {
+      break
+    }
+  }
+  dict incr leaf_sizes [[$inst getMaster] getName]
+}
+puts "leaf sizes: $leaf_sizes"
+detailed_placement
 
 # branch balance
 # The tree builder balances each tap's tree on its own, so their depths
