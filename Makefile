@@ -22,7 +22,7 @@ include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
 
-.PHONY: all lint bench synth place views ci signoff clean
+.PHONY: all lint bench synth place views ci signoff power-analysis clean
 
 all: place
 
@@ -50,6 +50,14 @@ signoff: views gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# clock and macro power by part, from the last sign-off's power report
+power-analysis:
+	python3 scripts/power_analysis.py --run $(BUILD)/signoff/$(SIGNOFF_NAME) \
+	  --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --macro-lib $(BUILD)/signoff/$(SIGNOFF_NAME)/power/macro0.lib --macro-mw 6.0 \
+	  > $(BUILD)/signoff/$(SIGNOFF_NAME)/power_analysis.txt
+	head -30 $(BUILD)/signoff/$(SIGNOFF_NAME)/power_analysis.txt
 
 clean:
 	rm -rf $(BUILD)/*

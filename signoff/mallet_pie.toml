@@ -6,6 +6,12 @@ design = "design.json"
 [vars]
 build = "build"
 
+# clock slew at tt kept 10 ps inside the sign-off's 150 ps (Specification,
+# Release 1.3)
+[[goal]]
+figure = "clock_slew_ps"
+max = 140
+
 [files]
 synth = "$build/synth/mallet_pie.v"
 def = "$build/final/mallet_pie.def"
