@@ -4,7 +4,7 @@ UNIT_BUILD := build/unit
 UNIT_FILES := rtl/mallet_pie_pkg.sv rtl/xtalk_lane.sv rtl/xtalk_control.sv \
               tb/mallet_pie_model_pkg.sv tests/xtalk_unit_tb.sv
 
-.PHONY: unit
+.PHONY: unit sram-gate-test sram-gate-test-bad
 
 unit:
 	@mkdir -p $(UNIT_BUILD)
@@ -23,5 +23,31 @@ unit:
 	    grep '^FAIL' $$dir.log | head -5 || true; \
 	  fi; \
 	done; \
+	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SRAM wrapper with its clock gates, in four states with the kit's cell models
+SRAM_GATE_BUILD := $(UNIT_BUILD)/sram_gate
+SRAM_GATE_FILES = printf '%s\n' $(GATE_DEFINES) $(GATE_MODELS) rtl/clock_gate.sv $(1) tests/sram_gate_tb.sv > $(2)
+
+sram-gate-test:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(SRAM_GATE_BUILD)
+	@$(call SRAM_GATE_FILES,rtl/accum_sram.sv,$(SRAM_GATE_BUILD)/files.f)
+	@$(call SIM_FOUR_STATE,$(SRAM_GATE_BUILD)/files.f,sram_gate_tb,1) > $(SRAM_GATE_BUILD)/run.log 2>&1 || \
+	  { grep '^FAIL\|^SRAM GATE\|error' $(SRAM_GATE_BUILD)/run.log | head -20 || true; echo "sram gate: FAIL, see $(SRAM_GATE_BUILD)/run.log"; exit 1; }
+	@grep -q '^SRAM GATE PASS' $(SRAM_GATE_BUILD)/run.log
+	@echo "sram gate: $$(grep '^SRAM GATE' $(SRAM_GATE_BUILD)/run.log)"
+
+# a copy of the wrapper whose read port stays selected in test mode
+sram-gate-test-bad:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(SRAM_GATE_BUILD)/bad
+	@sed 's/~(rd_en & ~test_mode)/~rd_en/' rtl/accum_sram.sv > $(SRAM_GATE_BUILD)/bad/accum_sram.sv
+	@! cmp -s rtl/accum_sram.sv $(SRAM_GATE_BUILD)/bad/accum_sram.sv
+	@$(call SRAM_GATE_FILES,$(SRAM_GATE_BUILD)/bad/accum_sram.sv,$(SRAM_GATE_BUILD)/bad/files.f)
+	@status=0; $(call SIM_FOUR_STATE,$(SRAM_GATE_BUILD)/bad/files.f,sram_gate_tb,1) > $(SRAM_GATE_BUILD)/bad/run.log 2>&1 || status=$$?; \
+	  { grep '^FAIL' $(SRAM_GATE_BUILD)/bad/run.log | head -5; grep '^SRAM GATE' $(SRAM_GATE_BUILD)/bad/run.log; } || true; \
+	  echo "exit $$status"; \
+	  test $$status -ne 0 && grep -q '^SRAM GATE FAIL' $(SRAM_GATE_BUILD)/bad/run.log
