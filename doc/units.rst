@@ -277,7 +277,8 @@ active settings                out      ``avg_log2``, ``pattern``, ``pattern_las
                                         ``commit_needed``
 =============================  =======  =====================================================
 
-Modules with clock gates (``ahb_regs``, ``config_shadow``, ``status``) also take
+Modules with clock gates (``ahb_regs``, ``config_shadow``, ``status``,
+``accum_bank``, ``drain``, ``xtalk_control``, ``stream_out``) also take
 ``scan_en``. ``xtalk_lane`` has ``enable``, ``count[15:0]``, ``coef[15:0]`` and
 ``product[32:0]``; its instances stand inside ``xtalk_control``.
 

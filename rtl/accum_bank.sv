@@ -7,6 +7,7 @@ module accum_bank #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        req_valid,
   input  logic        req_init,
   input  logic [8:0]  req_addr,
@@ -136,8 +137,6 @@ module accum_bank #(
     take_written1 <= ~update8_init & ~match_write & match_written1;
     take_written2 <= ~update8_init & ~match_write & ~match_written1 & match_written2;
     take_read <= ~update8_init & ~match_write & ~match_written1 & ~match_written2;
-    if (update8_read || drain8_read)
-      read_data <= sram_data;
 
     write_addr <= update9_addr;
     write_data <= new_data;
@@ -145,6 +144,23 @@ module accum_bank #(
     written1_addr <= write_addr;
     written1_data <= write_data;
     written2_data <= written1_data;
+  end
+
+  // read register, clocked only in cycles that read
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = update8_read | drain8_read;
+
+  clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= sram_data;
   end
 
   assign drain_data_valid = drain9_read;

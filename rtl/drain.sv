@@ -3,6 +3,7 @@ module drain
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         open_pulse,
   input  logic         open_half,
   input  logic         close_pulse,
@@ -150,14 +151,38 @@ module drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_pulse) begin
-      record_pixels[close_half] <= close_pixels;
-      record_line[close_half] <= close_line;
-      record_pattern[close_half] <= close_pattern;
-      record_stopped[close_half] <= close_stopped;
-      record_epoch[close_half] <= close_epoch;
+  // one clock gate a half record
+  for (genvar h = 0; h < 2; h++) begin : record_gen
+    logic        record_load;
+    logic        record_clk;
+    logic [8:0]  pixels_q;
+    logic [15:0] line_q;
+    logic [3:0]  pattern_q;
+    logic        stopped_q;
+    logic        epoch_q;
+
+    assign record_load = close_pulse && close_half == h[0];
+
+    clock_gate u_record_gate (
+      .clk(clk),
+      .enable(record_load),
+      .scan_en(scan_en),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      pixels_q <= close_pixels;
+      line_q <= close_line;
+      pattern_q <= close_pattern;
+      stopped_q <= close_stopped;
+      epoch_q <= close_epoch;
     end
+
+    assign record_pixels[h] = pixels_q;
+    assign record_line[h] = line_q;
+    assign record_pattern[h] = pattern_q;
+    assign record_stopped[h] = stopped_q;
+    assign record_epoch[h] = epoch_q;
   end
 
   // line being read
@@ -232,11 +257,23 @@ module drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (drain_data_valid[b])
-        words[32*b +: 32] <= drain_data[32*b +: 32];
+  // one clock gate a bank word
+  for (genvar b = 0; b < BANKS; b++) begin : word_gen
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    clock_gate u_word_gate (
+      .clk(clk),
+      .enable(drain_data_valid[b]),
+      .scan_en(scan_en),
+      .gclk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= drain_data[32*b +: 32];
     end
+
+    assign words[32*b +: 32] = word_q;
   end
 
   // item register
@@ -264,9 +301,20 @@ module drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move && !pixel_zero)
-      out_words <= words;
+  logic out_words_load;
+  logic out_words_clk;
+
+  assign out_words_load = move && !pixel_zero;
+
+  clock_gate u_out_words_gate (
+    .clk(clk),
+    .enable(out_words_load),
+    .scan_en(scan_en),
+    .gclk(out_words_clk)
+  );
+
+  always_ff @(posedge out_words_clk) begin
+    out_words <= words;
   end
 
   // reads

@@ -317,6 +317,7 @@ module mallet_pie
       .clk(clk_core),
       .rst_n(core_rst_n_sync),
       .test_mode(test_mode),
+      .scan_en(scan_en),
       .req_valid(req_valid[b]),
       .req_init(req_init[b]),
       .req_addr(req_addr[9*b +: 9]),
@@ -344,6 +345,7 @@ module mallet_pie
   drain u_drain (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .open_pulse(open_pulse),
     .open_half(open_half),
     .close_pulse(close_pulse),
@@ -379,6 +381,7 @@ module mallet_pie
   xtalk_control u_xtalk (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_header(item_header),
@@ -406,6 +409,7 @@ module mallet_pie
   stream_out u_stream (
     .clk(clk_core),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_header(res_header),

@@ -33,14 +33,39 @@ module status
   assign increment[COUNT_LINES_SENT] = {2'd0, header_sent};
   assign increment[COUNT_LOCK_LOSSES] = {2'd0, lock_lost};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int number = 0; number < COUNTERS; number++) begin
-        counter[number] <= counter[number] + 32'(increment[number]);
+  // Every counter but ACCEPTED is clocked only in cycles that add to it.
+  // Accepted photons add in most cycles, so that counter keeps the free
+  // clock. The gates also open during reset, because a two-state simulator
+  // starts the synchronized reset low without an edge and would never load
+  // the reset value behind a closed gate.
+  for (genvar number = 0; number < COUNTERS; number++) begin : counter_gen
+    logic        count_clk;
+    logic [31:0] count_q;
+
+    if (number == COUNT_ACCEPTED) begin : free
+      assign count_clk = clk;
+    end else begin : gated
+      logic count_enable;
+
+      assign count_enable = increment[number] != '0 || !rst_n;
+
+      clock_gate u_count_gate (
+        .clk(clk),
+        .enable(count_enable),
+        .scan_en(scan_en),
+        .gclk(count_clk)
+      );
+    end
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 32'(increment[number]);
       end
     end
+
+    assign counter[number] = count_q;
   end
 
   // snapshot handshake

@@ -1,6 +1,7 @@
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         res_valid,
   output logic         res_ready,
   input  logic         res_header,
@@ -31,12 +32,32 @@ module stream_out (
   assign res_ready = used != USED_BITS'(DEPTH);
   assign push = res_valid && res_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_index] <= res_data;
-      entry_header[write_index] <= res_header;
-      entry_last[write_index] <= res_last;
+  // one clock gate an entry
+  for (genvar index = 0; index < DEPTH; index++) begin : entry_gen
+    logic         entry_load;
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic         header_q;
+    logic         last_q;
+
+    assign entry_load = push && write_index == INDEX_BITS'(index);
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= res_data;
+      header_q <= res_header;
+      last_q <= res_last;
     end
+
+    assign entry_data[index] = data_q;
+    assign entry_header[index] = header_q;
+    assign entry_last[index] = last_q;
   end
 
   // beat select

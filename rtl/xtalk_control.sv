@@ -3,6 +3,7 @@ module xtalk_control #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           item_valid,
   output logic           item_ready,
   input  logic           item_header,
@@ -132,11 +133,20 @@ module xtalk_control #(
   // One register is enough: a header leaves it when its token reaches
   // stage 4, and 256 pixels separate two headers.
   logic [63:0] header_q;
+  logic        header_load;
+  logic        header_clk;
 
-  always_ff @(posedge clk) begin
-    if (issue && item_header) begin
-      header_q <= item_data[63:0];
-    end
+  assign header_load = issue && item_header;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .scan_en(scan_en),
+    .gclk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_q <= item_data[63:0];
   end
 
   // operand select
@@ -357,6 +367,24 @@ module xtalk_control #(
   assign hold = tag_valid[4] && res_valid && !res_ready;
   assign advance = !hold;
 
+  // one clock gate for the results that finish in each pixel cycle
+  // Every pixel cycle finishes at least one result for any LANES of 4 or
+  // more, so no gate is left without registers.
+  logic [CYCLES-1:0] result_clk;
+
+  for (genvar cycle = 0; cycle < CYCLES; cycle++) begin : result_gate_gen
+    logic result_load;
+
+    assign result_load = advance && tag_valid[4] && (tag_header[4] || tag_zero[4] || tag_step[4] == STEP_BITS'(cycle));
+
+    clock_gate u_result_gate (
+      .clk(clk),
+      .enable(result_load),
+      .scan_en(scan_en),
+      .gclk(result_clk[cycle])
+    );
+  end
+
   for (genvar result = 0; result < 16; result++) begin : result_gen
     localparam int DONE_CYCLE = result_cycle(result);
     localparam int SLOT = result_slot(result);
@@ -370,13 +398,11 @@ module xtalk_control #(
       assign fill = '0;
     end
 
-    always_ff @(posedge clk) begin
-      if (advance && tag_valid[4]) begin
-        if (tag_header[4] || tag_zero[4]) begin
-          value_q <= fill;
-        end else if (tag_step[4] == STEP_BITS'(DONE_CYCLE)) begin
-          value_q <= saturated[SLOT];
-        end
+    always_ff @(posedge result_clk[DONE_CYCLE]) begin
+      if (tag_header[4] || tag_zero[4]) begin
+        value_q <= fill;
+      end else begin
+        value_q <= saturated[SLOT];
       end
     end
 

@@ -42,6 +42,7 @@ module xtalk_unit_tb #(
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .item_valid     (item_valid),
     .item_ready     (item_ready),
     .item_header    (item_header),
