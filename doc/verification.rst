@@ -205,7 +205,9 @@ Correction unit
 
 ``tests/xtalk_unit_tb.sv`` tests ``xtalk_control`` with its lanes alone, built
 once for each of LANES = 6, 7, 8, 10 and 12 (``make unit``, from
-``tests/unit.mk``). It sends lines of headers, pixels and zero pixels with
+``tests/unit.mk``). Its result and header registers stand behind clock gates,
+so the build takes the clock gate cell from the kit's functional models, with
+``scan_en`` held at 0. It sends lines of headers, pixels and zero pixels with
 counts of 0, 32,767, 32,768, 65,535 and random values, checks every result
 against the model's correction and the longest interval between results at
 full flow against ceil(64/LANES), and checks that new coefficients are taken

@@ -1,17 +1,19 @@
 # correction unit at several lane counts, each its own build
 UNIT_LANES := 6 7 8 10 12
 UNIT_BUILD := build/unit
-UNIT_FILES := rtl/mallet_pie_pkg.sv rtl/xtalk_lane.sv rtl/xtalk_control.sv \
+UNIT_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+UNIT_FILES := $(UNIT_KIT)/primitives.v $(UNIT_KIT)/sky130_fd_sc_hd.v \
+              rtl/mallet_pie_pkg.sv rtl/clock_gate.sv rtl/xtalk_lane.sv rtl/xtalk_control.sv \
               tb/mallet_pie_model_pkg.sv tests/xtalk_unit_tb.sv
 
-.PHONY: unit sram-gate-test sram-gate-test-bad
+.PHONY: unit sram-gate-test sram-gate-test-bad status-unit-test status-unit-test-bad
 
 unit:
 	@mkdir -p $(UNIT_BUILD)
 	@passed=0; failed=0; \
 	for lanes in $(UNIT_LANES); do \
 	  dir=$(UNIT_BUILD)/lanes$$lanes; \
-	  if verilator --binary --timing -Wno-fatal -j 4 --top-module xtalk_unit_tb -GLANES=$$lanes \
+	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL +define+UNIT_DELAY= -j 4 --top-module xtalk_unit_tb -GLANES=$$lanes \
 	       -Mdir $$dir $(UNIT_FILES) > $$dir.build.log 2>&1 && \
 	     $$dir/Vxtalk_unit_tb > $$dir.log 2>&1 && \
 	     grep -q '^[0-9]* passed, 0 failed$$' $$dir.log; then \
@@ -24,6 +26,7 @@ unit:
 	  fi; \
 	done; \
 	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory status-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -51,3 +54,32 @@ sram-gate-test-bad:
 	  { grep '^FAIL' $(SRAM_GATE_BUILD)/bad/run.log | head -5; grep '^SRAM GATE' $(SRAM_GATE_BUILD)/bad/run.log; } || true; \
 	  echo "exit $$status"; \
 	  test $$status -ne 0 && grep -q '^SRAM GATE FAIL' $(SRAM_GATE_BUILD)/bad/run.log
+
+# status counters behind their clock gates, in four states with the kit's cell models
+STATUS_UNIT_BUILD := $(UNIT_BUILD)/status
+STATUS_UNIT_FILES = printf '%s\n' $(GATE_DEFINES) $(GATE_MODELS) rtl/mallet_pie_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv \
+  $(1) tests/status_unit_tb.sv > $(2)
+
+status-unit-test:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(STATUS_UNIT_BUILD)
+	@$(call STATUS_UNIT_FILES,rtl/status.sv,$(STATUS_UNIT_BUILD)/files.f)
+	@$(call SIM_FOUR_STATE,$(STATUS_UNIT_BUILD)/files.f,status_unit_tb,1) > $(STATUS_UNIT_BUILD)/run.log 2>&1 || \
+	  { grep '^FAIL\|^STATUS UNIT\|error' $(STATUS_UNIT_BUILD)/run.log | head -20 || true; echo "status unit: FAIL, see $(STATUS_UNIT_BUILD)/run.log"; exit 1; }
+	@grep -q '^STATUS UNIT PASS' $(STATUS_UNIT_BUILD)/run.log
+	@echo "status unit: $$(grep '^STATUS UNIT' $(STATUS_UNIT_BUILD)/run.log)"
+	@echo "status unit: $$(grep '^OUTSIDE_LINE' $(STATUS_UNIT_BUILD)/run.log)"
+
+# a copy of the counters in which OUTSIDE_LINE adds its increment with bit 2 stuck at 1,
+# while its clock gate still sees the true increment
+status-unit-test-bad:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(STATUS_UNIT_BUILD)/bad
+	@sed "s/count_q + 32'(increment\[number\])/count_q + 32'(number == COUNT_OUTSIDE_LINE ? increment[number] | 3'b100 : increment[number])/" \
+	  rtl/status.sv > $(STATUS_UNIT_BUILD)/bad/status.sv
+	@! cmp -s rtl/status.sv $(STATUS_UNIT_BUILD)/bad/status.sv
+	@$(call STATUS_UNIT_FILES,$(STATUS_UNIT_BUILD)/bad/status.sv,$(STATUS_UNIT_BUILD)/bad/files.f)
+	@status=0; $(call SIM_FOUR_STATE,$(STATUS_UNIT_BUILD)/bad/files.f,status_unit_tb,1) > $(STATUS_UNIT_BUILD)/bad/run.log 2>&1 || status=$$?; \
+	  { grep '^FAIL' $(STATUS_UNIT_BUILD)/bad/run.log | head -5; grep '^STATUS UNIT' $(STATUS_UNIT_BUILD)/bad/run.log; } || true; \
+	  echo "exit $$status"; \
+	  test $$status -ne 0 && grep -q '^STATUS UNIT FAIL' $(STATUS_UNIT_BUILD)/bad/run.log
