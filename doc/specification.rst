@@ -46,7 +46,8 @@ shift       both clock ports at 40 ns     test_mode = 1, scan_en = 1
 ==========  ============================  ==========================================
 
 Every flop is on one of eight scan chains. In test_mode both SRAM ports are
-deselected and scan_en opens every clock gate. A chain that passes from one
+deselected and their clock gates are open, and scan_en opens every register
+clock gate. A chain that passes from one
 clock tree to the other does so through a lockup latch, and no chain ends on a
 synchronizer's first stage. Setup uncertainty is 3% of each period (0.375,
 0.6 and 1.2 ns) and hold uncertainty 50 ps.
@@ -171,7 +172,8 @@ workload's power, with 6 mW for each SRAM.
 The clk_core pin is at the middle of the north edge. The trunk runs down the
 corridor on met4 to the middle channel, east and west along it on met3, and up
 and down the read channels and the west and east regions on met4; leaves serve
-flops, clock gates and the sixteen SRAM clock pins. The farthest sink is about
+flops and clock gates, and the sixteen SRAM clock pins hang behind gates of
+their own. The farthest sink is about
 3.1 mm from the pin, so the trunk uses large clock buffers
 (``sky130_fd_sc_hd__clkbuf_16`` about every 600 um) to keep insertion delay
 under 3.5 ns at the slow corner. Skew is at most 0.6 ns.
@@ -211,10 +213,13 @@ Five measures of the layout flow follow from sign-off findings:
   wider rule on met3 and met4 made the router turn trunks on met2. The ECO
   holds the trunk nets that keep their wires while it routes the rest.
 * The registers behind each clk_core clock gate lie sparse, so the flow
-  places one level of ``sky130_fd_sc_hd__clkbuf_16`` leaves below the gate's
-  taps itself, at most 20 registers and 150 um across each. The tree builder
-  had given those taps two levels, which set the delay that every other
-  branch was padded to.
+  places one level of leaves below the gate's taps itself, at most 20
+  registers and 150 um across each. The tree builder had given those taps
+  two levels, which set the delay that every other branch was padded to.
+* Every clock leaf, whether the tree builder or the flow placed it, is the
+  smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` whose slowest pin
+  stays within 0.20 ns at the slow corner on placement parasitics, which
+  keeps the clock slew at tt under 140 ps (release 1.3).
 * The ``scan_en`` and ``test_mode`` trees are held by case analysis in both
   modes, so the ECO lifts the case and repairs them on routed wires with a
   20% margin on slew and capacitance.
@@ -240,6 +245,40 @@ the next sync is at the pins and moves each missed slot's prediction, and the
 slot 0 stamp, on by one sequence, as if the sync had been captured when
 predicted (commit 3733479). The design is otherwise unchanged, and LANES
 stays 12.
+
+Release 1.2 changed the line control's pattern entry (Release 1.2). Release
+1.3 adds clock gates, each for a reason from release 1.2's power report at
+the workload, where the SRAMs and the ungated clk_core registers drew most of
+the power (Release 1.3). The share of cycles in which each gate opens was
+measured on the RTL run of the workload.
+
+=================================  ==========  ================================  ======
+Gate                               Registers   Opens when                        Open
+=================================  ==========  ================================  ======
+``g_bank[b].u_bank.u_sram``        port 0      a write or a read (16 gates, two  48%,
+write and read gates               and port 1  a bank)                           20%
+                                   clocks
+``u_stream.entry_gen[i]``          258 an      a result is pushed into entry i   6.9%
+                                   entry
+``u_drain.word_gen[b]``            32 a bank   bank b returns drain data         13.8%
+``u_xtalk.result_gate_gen[c]``     3 or 1      stage 4 advances with a header,   13.8%
+                                   results     a zero pixel or a pixel in cycle
+                                               c
+``g_bank[b].u_bank.               32 a bank   the cycle after a read issue      19 to
+u_read_data_gate``                                                               21%
+``u_status.counter_gen[n]``        32 each,    the counter adds, or core reset   0.23%
+                                   7 counters                                    at most
+``u_xtalk.u_header_gate``          64          a header item issues              0.05%
+``u_drain.record_gen[h]``          31 a half   a line closes in half h           0.03%
+=================================  ==========  ================================  ======
+
+The ACCEPTED counter keeps the free clock, because it adds in 83% of the
+cycles. A status counter's gate also opens while core reset is asserted, so
+that a two-state simulator, which starts the synchronized reset low without
+an edge, loads the reset value. The drain's 256-bit item word loads in only
+13.8% of the cycles too, but its registers span the die between the banks and
+the correction lanes, and its gate made the latest clock branch (Design
+review, U1), so it keeps its load enable on the free clock.
 
 Release 1.0
 -----------
@@ -337,4 +376,61 @@ cells added, 138 removed, 13 resized, 6 moved and 1,122 nets routed again;
 setup and hold kept release 1.1's worst paths (+0.366 ns and +0.076 ns), and
 the clk_core tree's insertion and skew at ss are 3.275 ns and 0.363 ns
 (runs/signoff_release_1_2.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation of release 1.2's function, with the same
+bench and limits, that draws less power at the workload. Release 1.2 drew
+128.9 mW there, 83.5 mW of it in the SRAMs and 17.3 mW in the clock
+networks, against the goals of 125.0 mW and 13.5 mW (runs/signoff_release_1_3.rst,
+Analysis of release 1.2). Four measures follow from that analysis.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM view charges its clock power at every edge of each port's clock,
+whether the port is selected or not. Each port's clock therefore passes a
+clock gate in ``accum_sram``. Port 1's gate opens in the cycles that read.
+Port 0's gate opens in the cycles that write or read, because the read port
+compares its address with port 0's registered state of the same cycle to
+flag a read of the word being written. Both gates take ``test_mode`` as their
+test enable, so the SRAM clocks run in every scan mode cycle while both ports
+stay deselected. At the workload port 0's clock runs in 48% of the cycles
+and port 1's in 20%.
+
+In the tree, an SRAM port's gate takes the place of the tap that each SRAM
+clock pin had in release 1.2. It stands beside the pin, below a hub, and the
+delay cells that balance it go between the gate and the pin, where they
+switch only in the cycles that the gate opens.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Register groups of at least 16 bits whose load enable is off in more than
+70% of the workload's cycles, measured on the RTL run of the workload before
+any gate was added, are clocked through a gate of their own (RTL freeze).
+The gates take ``scan_en`` as their test enable. The correction lanes and
+their slot sums load on ``advance``, which is on in every cycle of the
+workload, and the bank write and forward registers load in every cycle, so
+they keep the free clock.
+
+Clock leaves
+~~~~~~~~~~~~
+
+Release 1.2's leaves were ``clkbuf_16`` where a ``clkbuf_8`` drives the same
+load of about 50 fF within the slew aim, at half the internal power and half
+the input capacitance. Every leaf is now sized to its load (Layout
+measures). The trunk, the taps and the gates' own sizes are as in release
+1.2.
+
+Not done
+~~~~~~~~
+
+The registers behind release 1.2's gates are spread over up to 490 um, but
+those gates open in at most 0.12% of the workload's cycles, and the trees
+behind them drew 0.007 mW. Placing those registers together would save
+nothing at the workload. The delay cells that balance hclk's gated branches
+stay ahead of the gates: behind a gate their delay follows the load of the
+tree that they drive, and balancing did not settle in trial.
 

@@ -301,20 +301,9 @@ module drain
     end
   end
 
-  logic out_words_load;
-  logic out_words_clk;
-
-  assign out_words_load = move && !pixel_zero;
-
-  clock_gate u_out_words_gate (
-    .clk(clk),
-    .enable(out_words_load),
-    .scan_en(scan_en),
-    .gclk(out_words_clk)
-  );
-
-  always_ff @(posedge out_words_clk) begin
-    out_words <= words;
+  always_ff @(posedge clk) begin
+    if (move && !pixel_zero)
+      out_words <= words;
   end
 
   // reads
