@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed by reading it against the Mallet-PIE partition hand-off
 sheet, working concrete cases through it. R1 to R14 come from the first review
-of the plan, S1 to S6 from a second one, and T1 to T4 from the review of
+of the plan, S1 to S6 from a second one, T1 to T4 from the review of
 release 1.2's change to the line pattern at the triggers and gates, which
-worked cases through the specification and the patch alone. Each row gives the failing case, its
+worked cases through the specification and the patch alone, and U1 to U9
+from the review of release 1.3's clock and gating plan, which worked cases
+through the requirements, the specification and the change alone. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
 
@@ -183,3 +185,74 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - None: release 1.1 placed them so, the ECO keeps them, and the 8.1 ns
        output budget is met at sign-off.
      - sign-off port budgets
+   * - U1
+     - Insertion at ss to the farthest sink: the drain's 256-bit item word
+       spans the die, and its gate drove distant taps at 0.7 ns of slew, so
+       its branch came 0.67 ns after the others (3.97 ns at ss on placement
+       parasitics in trial t5, limit 3.5 ns). The other new gates, hung on
+       the branches as the configuration gates are, loaded a branch net to
+       0.40 pF, which made every branch below it later.
+     - serious
+     - The item word keeps its load enable and the free clock. A gate with at
+       most 40 registers within 300 um stands below a hub in the place of a
+       tap and drives its leaves itself, so the branches carry only the wide
+       configuration, snapshot and result FIFO gates.
+     - clock report and the sign-off's clocks check on the routed block
+   * - U2
+     - The leaves are sized to 0.20 ns at ss on placement parasitics, while
+       the sign-off judges 150 ps at tt on the routed block, and the gate
+       outputs and SRAM clock nets are not sized by that rule.
+     - medium
+     - The sign-off configuration holds ``clock_slew_ps`` to 140 ps at every
+       clock pin of the routed block, the SRAM pins included.
+     - sign-off goal ``clock_slew_ps``
+   * - U3
+     - Scan shift through the status counters, if ``status`` had no
+       ``scan_en`` port.
+     - none
+     - ``status`` has had the port since release 1.0 (snapshot gate); every
+       register gate takes ``scan_en`` and every SRAM gate ``test_mode``.
+     - scan shift check through eight chains
+   * - U4
+     - An SRAM gate's output net and the nets of the delay cells behind it
+       may escape the trunk treatment of product rule 1.
+     - none
+     - The trunk nets are found from the netlist after balancing, as every
+       clock net with a clock buffer below it.
+     - rules report
+   * - U5
+     - Hold at ff on the direct paths between registers behind different
+       gates, where the load multiplexers used to be.
+     - medium
+     - Hold is repaired at both corners after routing; the record gives
+       the hold buffers that it took.
+     - sign-off hold at ff in both modes
+   * - U6
+     - Port 0's clock also runs in read cycles, which the SRAM itself does
+       not need.
+     - low
+     - None: the read port's collision check compares with port 0's state
+       registered at the same edge, and the bench's SRAM model follows it.
+       Port 0's clock runs in 48% of cycles against 34% for writes alone.
+     - ``make sram-gate-test``, bench
+   * - U7
+     - A gate's enable is captured at the gate's clock pin, which comes a
+       leaf and a gate earlier than its registers' clock.
+     - low
+     - None: the sign-off times the gating checks at every corner.
+     - sign-off slack (gating checks)
+   * - U8
+     - A group whose gate stands at its centroid stays spread, and the tree
+       behind a gate that opens often draws power.
+     - low
+     - The analysis prices each gate's tree at its open share (record, trial
+       table); only groups within 300 um hang as taps.
+     - power check at the workload
+   * - U9
+     - The cell that drives an SRAM clock pin is a weak gate or delay cell,
+       and a long met4 run into the pin breaks the antenna ratio.
+     - low
+     - The gate stands beside the pin, and the delay cells behind it at the
+       gate; the antenna and slew checks judge the pins.
+     - sign-off antenna and electrical checks
+

@@ -87,6 +87,25 @@ proc macro_gate {inst} {
   return 1
 }
 
+# a gate whose registers are few and close stands in the place of a tap
+proc tap_gate {inst} {
+  global dbu
+  set loads [gate_loads $inst]
+  if {[llength $loads] == 0 || [llength $loads] > $::env(CLOCK_TAP_GATE_SINKS)} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  return [expr {$span <= $::env(CLOCK_TAP_GATE_SPAN) * $dbu}]
+}
+
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   set inst [$iterm getInst]
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -115,6 +134,7 @@ set column_loads [dict create]
 set balance_heads [dict create]
 set core_gates {}
 set macro_gates {}
+set tap_gates {}
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -134,6 +154,14 @@ foreach iterm [$clock_net getITerms] {
     $inst swapMaster $gate_master
     lappend macro_gates $inst
     dict lappend column_loads $nearest [list macro_gate [list $iterm] $x $y]
+    dict lappend balance_heads clk_core [list [$inst getName] CLK GCLK]
+  } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]] && [tap_gate $inst]} {
+    # Hung on a branch, as the wide gates are, these loaded the branch nets
+    # to 0.4 pF and set the latest branch; below a hub they drive their
+    # leaves as a tap does.
+    $inst swapMaster $gate_master
+    lappend tap_gates $inst
+    dict lappend column_loads $nearest [list tap_gate [list $iterm] $x $y]
     dict lappend balance_heads clk_core [list [$inst getName] CLK GCLK]
   } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     # sized up to drive the root of the tree behind it
@@ -216,7 +244,7 @@ dict for {column loads} $column_loads {
   foreach macro_pin [lsearch -all -inline -index 0 $loads macro] {
     lappend groups [list $macro_pin]
   }
-  foreach gate [lsearch -all -inline -index 0 $loads macro_gate] {
+  foreach gate [concat [lsearch -all -inline -index 0 $loads macro_gate] [lsearch -all -inline -index 0 $loads tap_gate]] {
     lappend heads [list tap [lindex $gate 1] [lindex $gate 2] [lindex $gate 3]]
   }
   foreach group $groups {
@@ -335,6 +363,29 @@ foreach gate $core_gates {
   }
 }
 
+# leaves below the gates that stand as taps, as below a gate's taps
+foreach gate $tap_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  lappend gate_outputs [$output getName]
+  set sinks {}
+  foreach iterm [gate_loads $gate] {
+    set box [$iterm getBBox]
+    lappend sinks [list sink [list $iterm] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
+  set leaf 0
+  # as few leaves as the fanout allows, since the gate drives them slowly
+  foreach leaf_group [split_groups $sinks $::env(CLOCK_GATE_LEAF_SINKS) [expr {$::env(CLOCK_TAP_GATE_SPAN) * $dbu}]] {
+    lassign [centroid $leaf_group] x y
+    insert_buffer -buffer_cell $::env(CLOCK_GATE_LEAF_CELL) \
+      -load_pins [get_pins [pin_names [concat {*}[lmap item $leaf_group {lindex $item 1}]]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_leaf_buffer_${name}_$leaf -net_name clock_gated_${name}_$leaf
+    incr leaf
+  }
+}
+
 # hclk taps
 # The tree builder serves hclk from its pin. The registers that hclk
 # reaches without a gate hang on taps of their own, and its gates are sized
@@ -388,7 +439,7 @@ foreach net $trunk_nets {
 # hclk from its pin, and gives its nets no non-default rule either.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates && $inst ni $macro_gates} {
+  if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates && $inst ni $macro_gates && $inst ni $tap_gates} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -410,7 +461,10 @@ check_placement -verbose
 # tree builder and the gate leaves above use clkbuf_16 where a clkbuf_8
 # drives the same load within the slew aim, at half the internal power and
 # input capacitance. Each leaf gets the smallest cell of CLOCK_LEAF_CELLS
-# whose slowest pin on its net stays within CLOCK_LEAF_SLEW at the slow corner.
+# whose slowest pin on its net stays within CLOCK_LEAF_SLEW at the slow
+# corner, or within CLOCK_GATED_LEAF_SLEW behind a gate: a gated leaf draws
+# power only while its gate is open, and its routed wires came out longer
+# than placement estimated (145 ps at tt in trial t11).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_masters [lmap name $::env(CLOCK_LEAF_CELLS) {[ord::get_db] findMaster $name}]
@@ -418,6 +472,29 @@ set trunk_names [dict create]
 foreach name $trunk_buffers {
   dict set trunk_names $name 1
 }
+# whether a clock gate stands above a buffer
+proc behind_gate {inst} {
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__sdlclkp_[0-9]+$} $master]} {
+      return 1
+    }
+    if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 set leaf_sizes [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -435,13 +512,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set pins [get_pins -of_objects [get_nets [$net getName]]]
+  set aim [expr {[behind_gate $inst] ? $::env(CLOCK_GATED_LEAF_SLEW) : $::env(CLOCK_LEAF_SLEW)}]
   foreach candidate $leaf_masters {
     $inst swapMaster $candidate
     set slew 0.0
     foreach pin $pins {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    if {$slew <= $::env(CLOCK_LEAF_SLEW)} {
+    if {$slew <= $aim} {
       break
     }
   }
@@ -449,6 +527,52 @@ foreach inst [$block getInsts] {
 }
 puts "leaf sizes: $leaf_sizes"
 detailed_placement
+
+# late branches
+# The latest clk_core branch sets the delay that every other branch is
+# padded to, and a smaller leaf is a slower one. Below a head whose mean
+# arrival at the slow corner is over CLOCK_LATE_AIM, the tree's buffers go
+# one size up, round by round.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $buffers
+}
+
+set next_size [dict create]
+foreach smaller [lrange $::env(CLOCK_LEAF_CELLS) 0 end-1] larger [lrange $::env(CLOCK_LEAF_CELLS) 1 end] {
+  dict set next_size $smaller [[ord::get_db] findMaster $larger]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set means [branch_means clk_core [dict get $balance_heads clk_core]]
+  set late 0
+  set upsized 0
+  foreach head [dict get $balance_heads clk_core] {
+    lassign $head name input output
+    if {![dict exists $means $name] || [dict get $means $name] <= $::env(CLOCK_LATE_AIM)} {
+      continue
+    }
+    incr late
+    foreach inst [tree_buffers [[[$block findInst $name] findITerm $output] getNet]] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $next_size $master] && ![dict exists $trunk_names [$inst getName]]} {
+        $inst swapMaster [dict get $next_size $master]
+        incr upsized
+      }
+    }
+  }
+  puts "late branches, round $round: $late over $::env(CLOCK_LATE_AIM) ns, $upsized buffers one size up"
+  if {$upsized == 0} {
+    break
+  }
+  detailed_placement
+}
 
 # branch balance
 # The tree builder balances each tap's tree on its own, so their depths

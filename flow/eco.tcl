@@ -124,9 +124,22 @@ proc repair_test_port_trees {} {
 
 set block [ord::get_db_block]
 set heads [read_clock_heads $::env(CLOCK_HEADS)]
-set antennas [check_antennas]
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 load_parasitics
 write_timing_report $::env(RESULTS_DIR)/timing_before.rpt "routed design before the ECO, extracted parasitics"
+
+# nets named in an antenna report
+proc antenna_nets {path} {
+  set names {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name [string map {\\ {}} $name]
+    }
+  }
+  close $channel
+  return $names
+}
 
 # rounds
 # Each round mends what the extracted parasitics show: clock branches that
@@ -240,11 +253,43 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
+  # Trunk nets that break the antenna rules are routed again, and repaired
+  # before their pins get via stacks, so that a diode's pin gets one too.
+  set antenna_trunks {}
+  if {$antennas > 0} {
+    set violating [antenna_nets $::env(RESULTS_DIR)/antenna.rpt]
+    foreach name [clock_trunk_nets] {
+      if {$name in $violating} {
+        lappend antenna_trunks $name
+        set net [$block findNet $name]
+        if {![dict exists $rerouted $name] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted $name 1
+      }
+    }
+  }
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
   puts "eco round $round: [llength [lsort -unique $changed]] cells changed, [dict size $rerouted] nets routed again"
+  if {[llength $antenna_trunks] > 0} {
+    set freed {}
+    foreach name $antenna_trunks {
+      set net [$block findNet $name]
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend freed $net
+      }
+    }
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    foreach net $freed {
+      $net setDoNotTouch 1
+    }
+    check_placement -verbose
+    puts "eco round $round: [llength $antenna_trunks] trunk nets with antenna violations repaired before routing"
+  }
 
   # Trunk nets that keep their wires are held, and those routed again get
   # via stacks over their pins first.
@@ -264,7 +309,25 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$antennas > 0} {
       # held wires over pins would fail the placement check
       release_nets $held
+      # Repair leaves dont_touch nets alone. A trunk net whose end is a small
+      # leaf or delay cell can break the ratio, so it is held no longer and
+      # is repaired and routed with the rest.
+      set violating [antenna_nets $::env(RESULTS_DIR)/antenna.rpt]
+      set kept [lmap name $kept {
+        if {$name in $violating} { continue } else { set name }
+      }]
+      set freed {}
+      foreach name $trunks {
+        set net [$block findNet $name]
+        if {$name ni $kept && $net ne "NULL" && [$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend freed $net
+        }
+      }
       repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+      foreach net $freed {
+        $net setDoNotTouch 1
+      }
       check_placement -verbose
       set held [hold_nets $kept]
     }

@@ -107,7 +107,21 @@ if {$repaired} {
 }
 
 # antennas
+# Repair leaves dont_touch nets alone, and the clock trunks are held so from
+# the tree on. A delay cell's small input at the end of a long trunk wire
+# breaks the ratio there, so the trunks are free for this repair alone.
+set freed {}
+foreach name [clock_trunk_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend freed $net
+  }
+}
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+foreach net $freed {
+  $net setDoNotTouch 1
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 write_timing_report $::env(RESULTS_DIR)/timing_repaired.rpt "after repair on global routes, global-route parasitics"
