@@ -33,6 +33,131 @@ dict for {y boxes} $rows {
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# west port registers
+# The flop that each west input reaches, or that drives each west output,
+# through buffers and inverter pairs alone is moved beside its pin, so that
+# the front end's 8.1 ns budgets are spent outside the block. Each takes the
+# padded slot nearest its pin, clear of the taps, and legalization moves the
+# cells that global placement left there. Fixed through global placement,
+# they moved its result enough to raise the clock tree's insertion delay
+# by 0.25 ns.
+proc port_registers {net direction {inverted 0} {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set flop [regexp {__se?df[a-z]+_[0-9]+$} $master]
+    set buffer [regexp {__(buf|clkbuf)_[0-9]+$} $master]
+    set inverter [regexp {__(inv|clkinv)_[0-9]+$} $master]
+    set output [expr {$buffer ? "X" : "Y"}]
+    set next [expr {$inverted ^ $inverter}]
+    if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+      if {$flop && $pin eq "D" && !$inverted} {
+        lappend found $inst
+      } elseif {($buffer || $inverter) && $depth < 8} {
+        lappend found {*}[port_registers [[$inst findITerm $output] getNet] INPUT $next [expr {$depth + 1}]]
+      }
+    } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+      if {$flop && $pin eq "Q" && !$inverted} {
+        lappend found $inst
+      } elseif {($buffer || $inverter) && $depth < 8} {
+        lappend found {*}[port_registers [[$inst findITerm A] getNet] OUTPUT $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set west_registers {}
+foreach bterm [$block getBTerms] {
+  set pin_box [$bterm getBBox]
+  if {[$pin_box xMin] != [$die xMin] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set registers [port_registers [$bterm getNet] [$bterm getIoType]]
+  if {[llength $registers] == 0} {
+    error "west port [$bterm getName] reaches no register through buffers alone"
+  }
+  foreach inst $registers {
+    lappend west_registers [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] \
+      [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $inst [$bterm getName]]
+  }
+}
+
+# fixed cells by row
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pin_low [lindex [lsort -integer -index 0 $west_registers] 0 0]
+set pin_high [lindex [lsort -integer -index 0 $west_registers] end 0]
+set reach [expr {60 * $dbu}]
+set west_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < $pin_low - $reach || [$box yMin] > $pin_high + $reach || [$box xMin] > [$die xMin] + $reach} {
+    continue
+  }
+  lappend west_rows $row
+  set row_spans([$row getName]) {}
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$box xMin] > [$die xMin] + 2 * $reach
+      || [$box yMax] < $pin_low - $reach || [$box yMin] > $pin_high + $reach} {
+    continue
+  }
+  foreach row $west_rows {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend row_spans([$row getName]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc first_free {start width spans} {
+  set x $start
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$x + $width > $low && $x < $high} {
+      set x [expr {max($x, $high)}]
+    }
+  }
+  return $x
+}
+
+set farthest 0
+foreach entry [lsort -integer -index 0 $west_registers] {
+  lassign $entry pin_y pin_x inst port
+  set master [$inst getMaster]
+  set padded [expr {[$master getWidth] + 2 * $site_width}]
+  set best {}
+  foreach row $west_rows {
+    set row_box [$row getBBox]
+    set x [first_free [$row_box xMin] $padded $row_spans([$row getName])]
+    if {$x + $padded > [$row_box xMax]} {
+      continue
+    }
+    set centre_x [expr {$x + $site_width + [$master getWidth] / 2}]
+    set centre_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+    set cost [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $row $x]
+    }
+  }
+  if {$best eq ""} {
+    error "no free slot beside pin $port for [$inst getName]"
+  }
+  lassign $best cost row x
+  lappend row_spans([$row getName]) [list $x [expr {$x + $padded}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$x + $site_width}] [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  set farthest [expr {max($farthest, $cost)}]
+}
+puts [format "west registers: %d beside their pins, at most %.1f um away" \
+  [llength $west_registers] [expr {$farthest / double($dbu)}]]
+
 # design rules
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
@@ -78,6 +203,31 @@ estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
+
+# SRAM input drivers
+# Repair after the clock tree may resize, move or remove the gate that drives
+# an SRAM input from close by, which leaves a long wire into the pin, so each
+# such net is held under dont_touch as the pins' own buffers are, and so is
+# its driver unless it is a register or a clkbuf. The tree builder cannot
+# reach a clock pin under dont_touch, and the clock stage sizes every clkbuf
+# outside the trunk as a leaf.
+set held_drivers 0
+foreach iterm [macro_input_pins] {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![$driver isOutputSignal] || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    if {![$master isSequential] && ![regexp {__clkbuf_[0-9]+$} [$master getName]]} {
+      $inst setDoNotTouch 1
+    }
+    incr held_drivers
+  }
+}
+puts "macro inputs: $held_drivers drivers beside SRAM pins held"
 
 # macros and supplies
 source [file join [file dirname [info script]] check_design.tcl]

@@ -109,24 +109,6 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc hilbert_key {x y order} {
-  set side [expr {1 << $order}]
-  set key 0
-  for {set s [expr {$side >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
-    set rx [expr {($x & $s) > 0}]
-    set ry [expr {($y & $s) > 0}]
-    set key [expr {$key + $s * $s * ((3 * $rx) ^ $ry)}]
-    if {$ry == 0} {
-      if {$rx == 1} {
-        set x [expr {$side - 1 - $x}]
-        set y [expr {$side - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $key
-}
-
 # scan flops by clock domain
 set scan_flops {}
 set domain_of [dict create]
@@ -167,50 +149,181 @@ foreach inst $scan_flops {
 }
 puts "scan stitch: [dict size $second_stage] synchronizer first stages kept ahead of their second stage"
 
-# order by location
-# Each domain is ordered along a Hilbert curve over the core, hclk first, so
-# that only the chain that holds the end of the hclk flops changes domain.
-set core [$block getCoreArea]
-set span [expr {max([$core dx], [$core dy])}]
-set order 12
-set cell [expr {double($span) / (1 << $order) + 1e-9}]
-set sequence {}
-foreach clock {hclk clk_core} {
-  set keyed {}
-  foreach inst $scan_flops {
-    if {[dict get $domain_of $inst] ne $clock || [dict exists $follows $inst]} {
-      continue
-    }
-    lassign [centre $inst] x y
-    set gx [expr {int(($x - [$core xMin]) / $cell)}]
-    set gy [expr {int(($y - [$core yMin]) / $cell)}]
-    lappend keyed [list [hilbert_key $gx $gy $order] $inst]
-  }
-  foreach entry [lsort -integer -index 0 $keyed] {
-    set inst [lindex $entry 1]
-    lappend sequence $inst
-    if {[dict exists $second_stage $inst]} {
-      lappend sequence [dict get $second_stage $inst]
-    }
+# scan pin centre
+set scan_x 0.0
+set scan_y 0.0
+set scan_pins 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set scan_x [expr {$scan_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set scan_y [expr {$scan_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr scan_pins
   }
 }
+set scan_x [expr {$scan_x / $scan_pins}]
+set scan_y [expr {$scan_y / $scan_pins}]
+
+# units
+# A synchronizer pair shifts as one unit, first stage ahead, so that no
+# chain ends on a first stage.
+set units {}
+foreach inst $scan_flops {
+  if {[dict exists $follows $inst]} {
+    continue
+  }
+  set members [list $inst]
+  if {[dict exists $second_stage $inst]} {
+    lappend members [dict get $second_stage $inst]
+  }
+  lassign [centre $inst] x y
+  set radius [expr {hypot($x - $scan_x, $y - $scan_y)}]
+  set angle [expr {atan2($y - $scan_y, $x - $scan_x)}]
+  set pin_reach [expr {abs($x - $scan_x) + abs($y - $scan_y)}]
+  set gated 0
+  foreach iterm [[[[lindex $members end] findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__s?dlclkp_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  lappend units [list $radius $angle [dict get $domain_of $inst] $members $pin_reach $gated]
+}
+
+# chain ends
+# Every chain starts and ends at the clk_core units nearest the scan pins,
+# taken from west to east in pairs, so that its port wires stay short.
+set core_units [lsearch -all -inline -exact -index 2 $units clk_core]
+set ends [lrange [lsort -real -index 4 $core_units] 0 [expr {2 * $chain_count - 1}]]
+set ends [lsort -real -decreasing -index 1 $ends]
+set rest [lsort -real -decreasing -index 1 [lmap unit $units {
+  if {$unit in $ends} { continue } else { set unit }
+}]]
+
+# serpentine in bands of radius about the scan pins, turning at each band
+proc serpentine {units band outward} {
+  set bands [dict create]
+  foreach unit $units {
+    dict lappend bands [expr {int([lindex $unit 0] / $band)}] $unit
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$outward} {
+    set keys [lreverse $keys]
+  }
+  set sequence {}
+  set turn 0
+  foreach key $keys {
+    set members [lsort -real -decreasing -index 1 [dict get $bands $key]]
+    if {$turn} {
+      set members [lreverse $members]
+    }
+    lappend sequence {*}$members
+    set turn [expr {!$turn}]
+  }
+  return $sequence
+}
+
+set band [expr {20.0 * $dbu}]
+
+proc unit_flops {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 3]]
+  }
+  return $count
+}
+
+# hclk groups
+# The hclk units are cut by angle into as few groups as fit in a chain, and
+# each group goes whole to the chain whose sector holds its middle, so that
+# few chains change domain.
 set flop_count [llength $scan_flops]
-if {[llength $sequence] != $flop_count} {
-  error "ordered [llength $sequence] of $flop_count scan flops"
+set chain_length [expr {double($flop_count) / $chain_count}]
+set bus_units [lsearch -all -inline -exact -index 2 $rest hclk]
+set core_rest [lsearch -all -inline -exact -index 2 $rest clk_core]
+set group_count [expr {int(ceil([unit_flops $bus_units] / ($chain_length - 4)))}]
+if {$group_count > $chain_count} {
+  error "[unit_flops $bus_units] hclk flops need $group_count chains of $chain_count"
+}
+set groups [dict create]
+set start 0
+set sector_size [expr {double([llength $rest]) / $chain_count}]
+for {set group 0} {$group < $group_count} {incr group} {
+  set end [expr {round(($group + 1) * double([llength $bus_units]) / $group_count) - 1}]
+  set members [lrange $bus_units $start $end]
+  set middle [lindex $members [expr {[llength $members] / 2}]]
+  set chain [expr {min($chain_count - 1, int([lsearch -exact $rest $middle] / $sector_size))}]
+  while {[dict exists $groups $chain]} {
+    set chain [expr {($chain + 1) % $chain_count}]
+  }
+  dict set groups $chain [serpentine $members $band 0]
+  set start [expr {$end + 1}]
+}
+
+# gated launchers
+# The tree builder gives the inverted clock pin of a latch a leaf buffer of
+# its own, which added two levels to the tap tree above it and, through
+# balancing, to every clk_core branch (insertion 3.74 against 3.30 ns at the
+# clock stage). So each chain enters its hclk group from a gated clk_core
+# flop, whose leaves the clock stage builds itself, and its latch joins them.
+# The gated flop nearest the group's first unit is taken.
+set launchers [dict create]
+dict for {chain group} $groups {
+  lassign [lindex $group 0] radius angle
+  set first_x [expr {$scan_x + $radius * cos($angle)}]
+  set first_y [expr {$scan_y + $radius * sin($angle)}]
+  set best ""
+  foreach unit $core_rest {
+    lassign $unit radius angle domain members reach gated
+    set distance [expr {abs($scan_x + $radius * cos($angle) - $first_x) + abs($scan_y + $radius * sin($angle) - $first_y)}]
+    set cost [expr {$distance + ($gated ? 0 : 1e12)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $unit]
+    }
+  }
+  dict set launchers $chain [lindex $best 1]
+  set core_rest [lsearch -all -inline -exact -not $core_rest [lindex $best 1]]
 }
 
 # chains
-# Each chain takes the next share of the sequence, and never ends between
-# the two stages of a synchronizer.
+# The clk_core units are cut by angle into one sector a chain, so that each
+# chain has its share of the flops. A chain runs out through the west half
+# of its sector, through its hclk group if it has one, and back through the
+# east half, changing domain only there, each time through a lockup latch.
 set chains {}
-set start 0
+set taken 0
+set goal 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {round(($chain + 1) * double($flop_count) / $chain_count) - 1}]
-  if {[dict exists $second_stage [lindex $sequence $end]]} {
-    incr end
+  set head [lindex $ends [expr {2 * $chain}]]
+  set tail [lindex $ends [expr {2 * $chain + 1}]]
+  set bus_part [expr {[dict exists $groups $chain] ? [dict get $groups $chain] : {}}]
+  set launcher [expr {[dict exists $launchers $chain] ? [list [dict get $launchers $chain]] : {}}]
+  set goal [expr {$goal + round(($chain + 1) * $chain_length) - round($chain * $chain_length) \
+    - [unit_flops [concat [list $head $tail] $bus_part $launcher]]}]
+  set core_part {}
+  while {[llength $core_rest] > 0 && ($taken < $goal || $chain == $chain_count - 1)} {
+    lappend core_part [lindex $core_rest 0]
+    incr taken [llength [lindex $core_rest 0 3]]
+    set core_rest [lrange $core_rest 1 end]
   }
-  lappend chains [lrange $sequence $start $end]
-  set start [expr {$end + 1}]
+  set half [expr {[llength $core_part] / 2}]
+  set sequence [concat [list $head] \
+    [serpentine [lrange $core_part 0 [expr {$half - 1}]] $band 1] $launcher $bus_part \
+    [serpentine [lrange $core_part $half end] $band 0] [list $tail]]
+  set insts {}
+  foreach unit $sequence {
+    lappend insts {*}[lindex $unit 3]
+  }
+  if {[dict exists $second_stage [lindex $insts end]]} {
+    error "chain $chain ends on the first synchronizer stage [[lindex $insts end] getName]"
+  }
+  lappend chains $insts
+}
+set stitched 0
+foreach insts $chains {
+  incr stitched [llength $insts]
+}
+if {$stitched != $flop_count} {
+  error "ordered $stitched of $flop_count scan flops"
 }
 
 # stitching
@@ -228,15 +341,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst [lindex $chains $chain] {
     set point [centre $inst]
     if {$previous_inst ne "" && [dict get $domain_of $previous_inst] ne [dict get $domain_of $inst]} {
-      # lockup latch, open while the launching clock is low
+      # lockup latch, open while the launching clock is low, beside the
+      # launching flop so that it shares that flop's clock leaf
       set name "scan_lockup_${chain}_$chain_lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set latch_net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm Q] connect $latch_net
-      $latch setLocation [expr {([lindex $previous_point 0] + [lindex $point 0]) / 2}] \
-        [expr {([lindex $previous_point 1] + [lindex $point 1]) / 2}]
+      $latch setLocation {*}$previous_point
       $latch setPlacementStatus PLACED
       puts "scan stitch: chain $chain passes from [dict get $domain_of $previous_inst] to [dict get $domain_of $inst] through $name"
       set previous_net $latch_net

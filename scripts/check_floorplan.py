@@ -2,6 +2,7 @@
 """Hold a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -17,6 +18,9 @@ SCAN_CHAINS = 8
 CHAIN_SPREAD = 4
 # loads on the scan_en port's own net, above which it has no buffer tree
 SCAN_ENABLE_FANOUT = 20
+# register to its pin, Manhattan from the cell centre
+WEST_REGISTER_REACH_UM = 50.0
+CHAIN_END_REACH_UM = 150.0
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TURNED = {"W", "E", "FW", "FE"}
 PIN_SIDES = [
@@ -277,9 +281,11 @@ def main():
         x, y = int(place.group(1)), int(place.group(2))
         half = abs(int(layer.group(2)))
         side = min(("west", x - die[0]), ("east", die[2] - x), ("south", y - die[1]), ("north", die[3] - y), key=lambda s: s[1])[0]
-        pins[name] = (side, layer.group(1), x, y, half if side in ("north", "south") else 0)
+        direction = re.search(r"DIRECTION (\S+)", body)
+        pins[name] = (side, layer.group(1), x, y, half if side in ("north", "south") else 0,
+                      direction.group(1) if direction else "")
     first_macro = min((m["x"] for m in macros), default=die[2])
-    for name, (side, layer, x, y, half) in sorted(pins.items()):
+    for name, (side, layer, x, y, half, _) in sorted(pins.items()):
         rule = next((r for r in PIN_SIDES if re.match(r[0], name)), None)
         if rule is None:
             fail(f"pin {name} has no side in the plan")
@@ -308,7 +314,10 @@ def main():
     note(f"{len(scan)} scan flops")
     if plain:
         fail(f"{len(plain)} flops without scan, first {plain[0]}")
-    trace_chains(text, components, scan)
+    nets, pin_net = read_nets(text)
+    ends = trace_chains(nets, pin_net, components, scan)
+    west_registers(nets, pin_net, components, pins, dbu)
+    chain_ends(ends, components, pins, dbu)
 
     # routing layers
     allowed = SIGNAL_LAYERS[:SIGNAL_LAYERS.index(TOP_SIGNAL_LAYER) + 1]
@@ -334,8 +343,7 @@ def lef_site_height(paths, site):
     return 2.72
 
 
-def trace_chains(text, components, scan):
-    master = {c["name"]: c["master"] for c in components}
+def read_nets(text):
     nets = {}
     pin_net = {}
     for name, body in re.findall(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
@@ -343,6 +351,89 @@ def trace_chains(text, components, scan):
         nets[name] = members
         for member in members:
             pin_net[member] = name
+    return nets, pin_net
+
+
+def centre(component, dbu):
+    return ((component["x"] + component["w"] / 2) / dbu, (component["y"] + component["h"] / 2) / dbu)
+
+
+def reach(component, pin, dbu):
+    x, y = centre(component, dbu)
+    return abs(x - pin[2] / dbu) + abs(y - pin[3] / dbu)
+
+
+def distribution(values):
+    ordered = sorted(values)
+    return (f"min {ordered[0]:.1f}, median {ordered[len(ordered) // 2]:.1f}, "
+            f"90% {ordered[math.ceil(0.9 * len(ordered)) - 1]:.1f}, max {ordered[-1]:.1f} um")
+
+
+def west_registers(nets, pin_net, components, pins, dbu):
+    # the flop whose D a west input reaches, or whose Q drives a west output,
+    # through buffers and inverter pairs alone
+    by_name = {c["name"]: c for c in components}
+    flop = re.compile(r"__s?e?df[a-z]+_\d+$")
+
+    def buffered(net, pin_name, towards_load, inverted=False, depth=0):
+        # repair may leave inverter pairs, so an even count of inverters is kept
+        found = []
+        for comp, pin in nets.get(net, []):
+            cell = by_name[comp]["master"] if comp in by_name else ""
+            repeater = (BUFFER.search(cell) or INVERTER.search(cell)) and depth < 16
+            output = "X" if BUFFER.search(cell) else "Y"
+            flips = inverted ^ bool(INVERTER.search(cell))
+            if towards_load and pin == "A" and repeater:
+                found += buffered(pin_net.get((comp, output)), pin_name, True, flips, depth + 1)
+            elif not towards_load and pin == output and repeater:
+                found += buffered(pin_net.get((comp, "A")), pin_name, False, flips, depth + 1)
+            elif pin == pin_name and flop.search(cell) and not inverted:
+                found.append(comp)
+        return found
+
+    reaches = []
+    for name, pin in sorted(pins.items()):
+        if pin[0] != "west":
+            continue
+        net = pin_net.get(("PIN", name))
+        if pin[5] == "INPUT":
+            registers = buffered(net, "D", True)
+        else:
+            registers = buffered(net, "Q", False)
+        if not registers:
+            fail(f"west port {name} reaches no register through buffers alone")
+            continue
+        for register in registers:
+            distance = reach(by_name[register], pin, dbu)
+            register = register.replace("\\", "")
+            reaches.append(distance)
+            note(f"west register {register} {distance:7.1f} um from {name}")
+            if distance > WEST_REGISTER_REACH_UM:
+                fail(f"west register {register} {distance:.1f} um from {name}, over {WEST_REGISTER_REACH_UM:.0f} um")
+    if reaches:
+        note(f"{len(reaches)} west registers from their pins: {distribution(reaches)}")
+
+
+def chain_ends(ends, components, pins, dbu):
+    by_name = {c["name"]: c for c in components}
+    reaches = []
+    for k, (head, tail) in sorted(ends.items()):
+        for flop, port in ((head, f"scan_in[{k}]"), (tail, f"scan_out[{k}]")):
+            if port not in pins:
+                fail(f"chain {k}: no pin {port}")
+                continue
+            distance = reach(by_name[flop], pins[port], dbu)
+            flop = flop.replace("\\", "")
+            reaches.append(distance)
+            note(f"chain {k} {'head' if port.startswith('scan_in') else 'tail'} {flop} {distance:7.1f} um from {port}")
+            if distance > CHAIN_END_REACH_UM:
+                fail(f"chain {k}: {flop} {distance:.1f} um from {port}, over {CHAIN_END_REACH_UM:.0f} um")
+    if reaches:
+        note(f"{len(reaches)} chain heads and tails from their pins: {distribution(reaches)}")
+
+
+def trace_chains(nets, pin_net, components, scan):
+    master = {c["name"]: c["master"] for c in components}
 
     def loads(net, inverted=False, depth=0):
         # pins on a net, through buffers and inverters
@@ -374,6 +465,7 @@ def trace_chains(text, components, scan):
     on_chain = set()
     lengths = []
     lockups = 0
+    ends = {}
     for k in range(SCAN_CHAINS):
         net = pin_net.get(("PIN", f"scan_in[{k}]"))
         elements = []
@@ -407,6 +499,8 @@ def trace_chains(text, components, scan):
         # domains and lockup latches
         flops = [e for e in elements if e in scan_names]
         lengths.append(len(flops))
+        if complete and flops:
+            ends[k] = (flops[0], flops[-1])
         lockups += len(elements) - len(flops)
         for before, after in zip(elements, elements[1:]):
             if before in scan_names and after in scan_names and clock_port(before) != clock_port(after):
@@ -432,6 +526,7 @@ def trace_chains(text, components, scan):
         fail(f"chains range from {min(lengths)} to {max(lengths)} flops, more than {CHAIN_SPREAD} apart")
     if len(on_chain) != len(scan_names):
         fail(f"{len(scan_names) - len(on_chain)} scan flops on no chain")
+    return ends
 
 
 if __name__ == "__main__":

@@ -38,13 +38,6 @@ name = [
 ]
 reason = "the SRAM's 0.04 ns limit on its address and mask pins is met by no cell, so they are held to the constraints' max transition"
 
-# scan outputs
-[[crossing]]
-scheme = "other"
-from = ["u_ahb.*"]
-to = ["scan_out*"]
-reason = "in functional mode a scan output only shows the last flop of its chain, which no receiver reads; the tester reads it in shift mode, where both clocks come from one source"
-
 # resets
 [[crossing]]
 scheme = "reset"

@@ -1,7 +1,8 @@
 # Floorplan that breaks its targets: a die of 1.595:1, bank 3 unturned, bank 5 with a reserved
 # met4 track through its pin band, no reserved-track blockages, a met4
 # supply strap on a reserved track, a flop without scan, a padded flop
-# abutted, and pins on the wrong edges and layers.
+# abutted, pins on the wrong edges and layers, a west input register 400 um
+# from its pin and a scan chain whose ends are 2,100 um from its pins.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -24,7 +25,7 @@ COMPONENTS 10 ;
     - u_plain sky130_fd_sc_hd__dfxtp_1 + PLACED ( 301760 900320 ) N ;
     - u_scan sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 309120 900320 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 6 ;
     - fe_sync_valid + NET fe_sync_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -500 -150 ) ( 500 150 )
@@ -37,9 +38,26 @@ PINS 3 ;
       + PORT
         + LAYER met5 ( -800 -800 ) ( 800 800 )
         + FIXED ( 1580000 800 ) N ;
+    - fe_photon_valid[0] + NET fe_photon_valid[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met3 ( -500 -150 ) ( 500 150 )
+        + FIXED ( 500 990080 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER met4 ( -150 -500 ) ( 150 500 )
+        + FIXED ( 1581940 500 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met4 ( -150 -500 ) ( 150 500 )
+        + FIXED ( 1592060 500 ) N ;
 END PINS
 SPECIALNETS 1 ;
     - VDD + USE POWER
       + ROUTED met4 1600 + SHAPE STRIPE ( 1575500 5440 ) ( 1575500 1974720 ) ;
 END SPECIALNETS
+NETS 3 ;
+    - fe_photon_valid[0] ( PIN fe_photon_valid[0] ) ( u_scan D ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_scan SCD ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( u_scan Q ) + USE SIGNAL ;
+END NETS
 END DESIGN
