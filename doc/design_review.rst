@@ -182,9 +182,10 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        pins, so "registered at the pins" holds for the logic, not the
        layout.
      - low
-     - None: release 1.1 placed them so, the ECO keeps them, and the 8.1 ns
-       output budget is met at sign-off.
-     - sign-off port budgets
+     - None in release 1.2, which kept release 1.1's placement. From release
+       1.3 on, every register that a west port reaches through buffers alone,
+       or that drives one, is placed beside its pin after global placement.
+     - floorplan check (at most 50 um), sign-off port budgets
    * - U1
      - Insertion at ss to the farthest sink: the drain's 256-bit item word
        spans the die, and its gate drove distant taps at 0.7 ns of slew, so
@@ -193,10 +194,10 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        the branches as the configuration gates are, loaded a branch net to
        0.40 pF, which made every branch below it later.
      - serious
-     - The item word keeps its load enable and the free clock. A gate with at
-       most 40 registers within 300 um stands below a hub in the place of a
-       tap and drives its leaves itself, so the branches carry only the wide
-       configuration, snapshot and result FIFO gates.
+     - The item word keeps its load enable and the free clock. A gate whose
+       registers fit in two leaves stands below a hub in the place of a tap
+       and drives its leaves itself, so the branches carry only the wider
+       gates.
      - clock report and the sign-off's clocks check on the routed block
    * - U2
      - The leaves are sized to 0.20 ns at ss on placement parasitics, while

@@ -193,7 +193,7 @@ Product rules
 Layout measures
 ---------------
 
-Five measures of the layout flow follow from sign-off findings:
+These measures of the layout flow follow from sign-off findings and trials:
 
 * Every constant pin has a tie cell of its own beside it, and no buffer or
   inverter carries a constant. A constant that repair had buffered across the
@@ -223,6 +223,24 @@ Five measures of the layout flow follow from sign-off findings:
 * The ``scan_en`` and ``test_mode`` trees are held by case analysis in both
   modes, so the ECO lifts the case and repairs them on routed wires with a
   20% margin on slew and capacitance.
+* Every register that a west port reaches through buffers alone, or that
+  drives a west port, is moved beside its pin after global placement, into
+  the nearest free padded slot, and legalization settles the rest. Fixed
+  before global placement, these registers had moved the placement enough to
+  raise the clk_core insertion to 3.55 ns.
+* Each scan chain starts and ends at the clk_core flops nearest the south
+  scan pins. The other flops are cut by angle around the pins into balanced
+  sectors and ordered in bands, outward and back. The hclk flops fill two
+  chains, each of which passes from clk_core to hclk and back through a
+  lockup latch each way.
+* A gate that drives an SRAM input from within reach, and its net, are held
+  under dont_touch, since repair after the clock tree had left 30 SRAM inputs
+  driven from over 40 um.
+* Antenna repair treats the clock trunks apart, since they are under
+  dont_touch from the tree on. A trunk net whose end is a small delay cell or
+  leaf is routed again in the ECO, with a diode before its pins get via
+  stacks, and a trunk that ends with met1 or met2 outside its cells is routed
+  again alone between fences.
 
 RTL freeze
 ----------
@@ -401,8 +419,10 @@ and port 1's in 20%.
 
 In the tree, an SRAM port's gate takes the place of the tap that each SRAM
 clock pin had in release 1.2. It stands beside the pin, below a hub, and the
-delay cells that balance it go between the gate and the pin, where they
-switch only in the cycles that the gate opens.
+delay cells that balance it stand ahead of it, as a tap's do. Behind the
+gate they would switch only in the cycles that it opens, but the short nets
+between them and the gate came out on met1 and met2 outside the cells'
+footprints, against product rule 1, in one trial.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +450,7 @@ Not done
 The registers behind release 1.2's gates are spread over up to 490 um, but
 those gates open in at most 0.12% of the workload's cycles, and the trees
 behind them drew 0.007 mW. Placing those registers together would save
-nothing at the workload. The delay cells that balance hclk's gated branches
+nothing at the workload. The delay cells that balance the gated branches
 stay ahead of the gates: behind a gate their delay follows the load of the
 tree that they drive, and balancing did not settle in trial.
 

@@ -29,7 +29,7 @@ proc sinks_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
       lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
     } else {
       lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -58,60 +58,10 @@ proc branch_means {clock heads} {
   return $means
 }
 
-# The delay cells of a gate that drives SRAM clock pins alone go behind it,
-# where they switch only in the cycles that it opens. Behind a gate with a
-# tree, their delay would follow the tree's load, and balancing did not
-# settle.
-proc delays_behind {name input} {
-  if {$input ne "CLK"} {
-    return 0
-  }
-  set net [[[[ord::get_db_block] findInst $name] findITerm GCLK] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 1 && [string match clock_delay* [[[lindex $loads 0] getInst] getName]]} {
-      set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-      continue
-    }
-    if {[llength $loads] == 0} {
-      return 0
-    }
-    foreach iterm $loads {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        return 0
-      }
-    }
-    return 1
-  }
-}
-
-# delay cells that stand in a chain right ahead of a head, nearest first, or
-# behind a gate
+# delay cells that stand in a chain right ahead of a head, nearest first
 proc delay_chain {name input} {
   set chain {}
-  set inst [[ord::get_db_block] findInst $name]
-  if {[delays_behind $name $input]} {
-    set net [[$inst findITerm GCLK] getNet]
-    while {1} {
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [$iterm getInst]
-        }
-      }
-      if {[llength $loads] != 1 || ![string match clock_delay* [[lindex $loads 0] getName]]} {
-        return $chain
-      }
-      lappend chain [[lindex $loads 0] getName]
-      set net [[[lindex $loads 0] findITerm X] getNet]
-    }
-  }
-  set net [[$inst findITerm $input] getNet]
+  set net [[[[ord::get_db_block] findInst $name] findITerm $input] getNet]
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -267,30 +217,15 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
     if {$lack <= $tolerance} {
       continue
     }
+    set load [get_pins $name/$input]
     set location [lmap value [[$block findInst $name] getLocation] {expr {$value / double($dbu)}}]
     unset_dont_touch [get_cells $name]
-    if {[delays_behind $name $input]} {
-      set end [[[$block findInst $name] findITerm GCLK] getNet]
-      if {[llength $chain] > 0} {
-        set end [[[$block findInst [lindex $chain end]] findITerm X] getNet]
-      }
-      foreach cell [delay_cells_for $lack $cells] {
-        set loads [get_pins -of_objects [get_nets [$end getName]] -filter "direction == input"]
-        unset_dont_touch [get_nets [$end getName]]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-          -buffer_name clock_delay -net_name clock_gated_delay]
-        lappend added [get_full_name $buffer]
-        set end [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-      }
-    } else {
-      set load [get_pins $name/$input]
-      unset_dont_touch [get_nets -of_objects $load]
-      foreach cell [delay_cells_for $lack $cells] {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-          -buffer_name clock_delay -net_name clock_trunk_delay]
-        set load [get_pins [get_full_name $buffer]/A]
-        lappend added [get_full_name $buffer]
-      }
+    unset_dont_touch [get_nets -of_objects $load]
+    foreach cell [delay_cells_for $lack $cells] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
+        -buffer_name clock_delay -net_name clock_trunk_delay]
+      set load [get_pins [get_full_name $buffer]/A]
+      lappend added [get_full_name $buffer]
     }
     set_dont_touch [get_cells $name]
   }

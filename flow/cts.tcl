@@ -59,6 +59,23 @@ set hub_x [dict create \
   east [expr {([lindex $column_b2 1] + [$core xMax]) / 2}]]
 set corridor_x [dict get $hub_x corridor]
 
+# groups of at most limit items and at most span dbu across, split at the
+# median of the wider side
+proc split_groups {items limit {span 0}} {
+  set xs [lmap item $items {lindex $item 2}]
+  set ys [lmap item $items {lindex $item 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 2 : 3}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $half end] $limit $span]
+}
+
 # clock gates
 # Each gate of clk_core moves to the centroid of the clock pins behind it, so
 # that the tree it drives is as shallow as a tap's. Legalization follows with
@@ -87,23 +104,22 @@ proc macro_gate {inst} {
   return 1
 }
 
-# a gate whose registers are few and close stands in the place of a tap
+# A gate whose registers fit in a few leaves stands in the place of a tap.
+# It drives its leaves more slowly than a tap buffer does, so more leaves
+# made it the latest branch.
 proc tap_gate {inst} {
   global dbu
-  set loads [gate_loads $inst]
-  if {[llength $loads] == 0 || [llength $loads] > $::env(CLOCK_TAP_GATE_SINKS)} {
+  set sinks {}
+  foreach iterm [gate_loads $inst] {
+    set box [$iterm getBBox]
+    lappend sinks [list sink [list $iterm] \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] == 0} {
     return 0
   }
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  return [expr {$span <= $::env(CLOCK_TAP_GATE_SPAN) * $dbu}]
+  set leaves [split_groups $sinks $::env(CLOCK_GATE_LEAF_SINKS) [expr {$::env(CLOCK_GATE_LEAF_SPAN) * $dbu}]]
+  return [expr {[llength $leaves] <= $::env(CLOCK_TAP_GATE_LEAVES)}]
 }
 
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
@@ -173,23 +189,6 @@ foreach iterm [$clock_net getITerms] {
   } else {
     dict lappend column_loads $nearest [list sink [list $iterm] $x $y]
   }
-}
-
-# groups of at most limit items and at most span dbu across, split at the
-# median of the wider side
-proc split_groups {items limit {span 0}} {
-  set xs [lmap item $items {lindex $item 2}]
-  set ys [lmap item $items {lindex $item 3}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $limit && ($span == 0 || max($width, $height) <= $span)} {
-    return [list $items]
-  }
-  set index [expr {$width >= $height ? 2 : 3}]
-  set sorted [lsort -integer -index $index $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_groups [lrange $sorted $half end] $limit $span]
 }
 
 proc centroid {items} {
@@ -375,8 +374,7 @@ foreach gate $tap_gates {
   }
   set name [string map {. _ \\ {} [ {} ] {}} [$gate getName]]
   set leaf 0
-  # as few leaves as the fanout allows, since the gate drives them slowly
-  foreach leaf_group [split_groups $sinks $::env(CLOCK_GATE_LEAF_SINKS) [expr {$::env(CLOCK_TAP_GATE_SPAN) * $dbu}]] {
+  foreach leaf_group [split_groups $sinks $::env(CLOCK_GATE_LEAF_SINKS) [expr {$::env(CLOCK_GATE_LEAF_SPAN) * $dbu}]] {
     lassign [centroid $leaf_group] x y
     insert_buffer -buffer_cell $::env(CLOCK_GATE_LEAF_CELL) \
       -load_pins [get_pins [pin_names [concat {*}[lmap item $leaf_group {lindex $item 1}]]]] \

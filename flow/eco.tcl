@@ -186,7 +186,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # extraction and sign-off's.
   if {$rules_broken || $round == 1} {
     lift_test_ports
-    repair_design
+    # sign-off's extraction reads about 3% more slew than this one, and a
+    # plain repair leaves nets just under the limit
+    repair_design -slew_margin 5 -cap_margin 5
     repair_test_port_trees
     hold_test_ports
   }
@@ -348,7 +350,38 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   load_parasitics
 }
 
-set faults [trunk_access_faults [clock_trunk_nets]]
+# trunk faults
+# A gate's output net with a buffer below it is a trunk too, though the
+# rounds neither hold nor fence it. A trunk with met1 or met2 outside its
+# cells is routed again alone, over via stacks and between fences, with
+# every other trunk held.
+set all_trunks [clock_trunk_nets -gates]
+set faults [trunk_access_faults $all_trunks]
+for {set pass 1} {[dict size $faults] > 0 && $pass <= 2} {incr pass} {
+  set names [dict keys $faults]
+  puts "eco: trunk repair pass $pass on [llength $names] nets: [fault_text $faults]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set held [hold_nets [lmap name $all_trunks {
+    if {$name in $names} { continue } else { set name }
+  }]]
+  add_trunk_pin_access $names
+  set fences [add_trunk_fences $all_trunks]
+  detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  remove_obstructions $fences
+  # a plain route ends what the fences left open
+  detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  release_nets $held
+  set faults [trunk_access_faults $all_trunks]
+}
 puts "eco: trunk [fault_text $faults]"
 if {$antennas != 0} {
   error "$antennas antenna violations left after the ECO"

@@ -44,8 +44,7 @@ export CLOCK_TRUNK_LAYERS := met3-met4
 export CLOCK_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_TAP_SINKS := 160
 export CLOCK_TAP_SPAN := 800
-export CLOCK_TAP_GATE_SINKS := 40
-export CLOCK_TAP_GATE_SPAN := 300
+export CLOCK_TAP_GATE_LEAVES := 2
 export CLOCK_GATE_LEAF_SINKS := 20
 export CLOCK_GATE_LEAF_SPAN := 150
 export CLOCK_GATE_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
@@ -181,6 +180,8 @@ check-floorplan-bad:
 	cat $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAILED: ' $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAIL die .* more than one site' $(BUILD)/floorplan/bad_case.txt
+	grep -q '^FAIL west register u_scan .* from fe_photon_valid\[0\], over' $(BUILD)/floorplan/bad_case.txt
+	grep -q '^FAIL chain 0: u_scan .* from scan_out\[0\], over' $(BUILD)/floorplan/bad_case.txt
 
 # the design check must stop on an overlapping macro and an open supply pin
 check-design-bad: $(BUILD)/place/$(TOP).odb

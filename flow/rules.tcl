@@ -232,7 +232,9 @@ proc fault_text {faults} {
 
 # clock trunk nets as product rule 1 names them: nets of a clock driven by
 # its port, or by a clock buffer that drives other clock buffers
-proc clock_trunk_nets {} {
+# with -gates, also the nets from a clock gate that feed buffers, as the
+# rules report counts them
+proc clock_trunk_nets {{option ""}} {
   set block [ord::get_db_block]
   set repeater {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]+s|inv|clkinv|clkinvlp|bufinv)_[0-9]+$}
   set gate {__s?dlclkp_[0-9]+$}
@@ -271,7 +273,8 @@ proc clock_trunk_nets {} {
         }
       }
     }
-    if {$kind eq "port" || ($kind eq "buffer" && $feeds_buffers)} {
+    if {$kind eq "port" || ($kind eq "buffer" && $feeds_buffers)
+        || ($option eq "-gates" && $kind eq "gate" && $feeds_buffers)} {
       lappend trunk [$net getName]
     }
   }

@@ -100,7 +100,8 @@ proc clock_network {port} {
       }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         set output_net [get_nets -quiet -of_objects $output]
-        if {$output_net ne ""} {
+        # an antenna load gate's output is open
+        if {$output_net ne "" && $output_net ne "NULL"} {
           lappend queue [list $output_net $through]
         }
       }
