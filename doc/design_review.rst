@@ -234,7 +234,8 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - low
      - None: the read port's collision check compares with port 0's state
        registered at the same edge, and the bench's SRAM model follows it.
-       Port 0's clock runs in 48% of cycles against 34% for writes alone.
+       Port 0's clock runs in 48 to 51% of cycles against 31 to 35%
+       for writes alone.
      - ``make sram-gate-test``, bench
    * - U7
      - A gate's enable is captured at the gate's clock pin, which comes a

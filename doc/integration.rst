@@ -5,8 +5,9 @@ Integration notes
 sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
 final database and the last sign-off run of the same layout, and lists them
 in ``build/handoff/MANIFEST.rst``. None of them is committed. The block is
-release 1.2, a functional ECO on release 1.1, and the figures below are from
-the release 1.2 run at commit cb47021 (runs/signoff_release_1_2.rst).
+release 1.3, a new implementation of release 1.2's function at lower power,
+and the figures below are from the release 1.3 run at commit 37b81b1
+(runs/signoff_release_1_3.rst).
 
 Views
 -----
@@ -157,14 +158,14 @@ own registers to the block's uses these figures:
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, port registers      2.958     1.661     1.098
-hclk, port registers          3.793     2.081     1.362
-clk_core insertion, latest    3.275     1.825     1.201
-clk_core skew                 0.363     0.189     0.123
+clk_core, port registers      3.000     1.679     1.105
+hclk, port registers          4.416     2.412     1.566
+clk_core insertion, latest    3.301     1.847     1.229
+clk_core skew                 0.307     0.189     0.157
 ============================  ========  ========  ========
 
 Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The insertion delay
-of clk_core is 0.225 ns under its limit of 3.5 ns at ss, and its skew 0.237
+of clk_core is 0.199 ns under its limit of 3.5 ns at ss, and its skew 0.293
 ns under its limit of 0.6 ns.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
@@ -173,8 +174,8 @@ pin they reach (product rule 1). A trunk net is every clock net with a clock
 buffer below it, through buffers, inverters and clock gates. The trunk wires
 have the layers' default width and spacing (0.30 um on met3 and met4), as
 every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
-buffers. The routed block has 690 trunk nets with 74.8 mm of wire on met3 and
-58.0 mm on met4.
+buffers. The routed block has 758 trunk nets with 74.9 mm of wire on met3 and
+59.2 mm on met4.
 
 The two clocks are asynchronous in functional mode; every crossing goes
 through a synchronizer or is held by a handshake (Specification, Clocks,
@@ -187,19 +188,23 @@ In shift mode both clock ports are driven from the tester's one 25 MHz clock
 (40 ns), ``test_mode`` is 1, which bypasses both reset synchronizers and
 deselects the SRAMs, and ``scan_en`` is 1. Eight chains run from
 ``scan_in[k]`` to ``scan_out[k]``, seven of 1,321 flops and one of 1,322,
-with one lockup latch where a chain passes from the hclk flops to the clk_core flops.
+and every chain starts and ends at a clk_core flop beside its scan pins. The
+two chains that hold the hclk flops pass from clk_core to hclk and back
+through a lockup latch each way.
 In functional mode ``test_mode`` and ``scan_en`` are held at 0 by the parent.
 
 Power and IR drop
 -----------------
 
 At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 128.9 mW at the typical corner with extracted
-parasitics: 83.5 mW in the eight SRAMs, 17.3 mW in the clock network and the
-rest in the logic. Each SRAM is counted at 10.44 mW, its typical view's
-4.44 mW at the workload plus 6.0 mW that the limits add to each SRAM, which
-is above the specification's 6 mW at full activity. The static IR drop at
-that power is 0.614 mV (0.034% of 1.8 V) on the worst rail, with every met5
+channels) the block takes 96.32 mW at the typical corner with extracted
+parasitics: 60.42 mW in the eight SRAMs, 13.18 mW in the clock networks,
+17.91 mW in the registers and the rest in the logic. Each SRAM is counted at
+about 7.55 mW, its typical view's 1.54 to 1.57 mW at the workload (each
+port's clock runs only in the cycles that need it: port 0 in 48 to 51% of
+them, port 1 in 19 to 21%) plus 6.0 mW that the limits add to each SRAM, which is above
+the specification's 6 mW at full activity. The static IR drop at that power
+is 0.729 mV (0.041% of 1.8 V) on the worst rail, with every met5
 supply pin taken as a feed. The chip's own feed points and grid add to this
 drop, and the 2% limit is shared between the block and the chip.
 
@@ -210,6 +215,17 @@ The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
 every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
 the IR-drop analysis are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, ports, pins, pin order, outline and
+supplies; it is laid out anew, so every view is renewed. Each SRAM port's
+clock now passes a clock gate, and 34 more gates clock register groups that
+load rarely, all opened by ``scan_en`` or ``test_mode`` in shift mode.
+The registers at the west ports stand beside their pins, and the scan chains
+start and end beside the south scan pins. A parent that relies on release
+1.2's figures takes the new clock arrivals, port arcs and power below.
 
 Release 1.2
 -----------
@@ -227,11 +243,10 @@ changed wiring, not by any change at the pins.
 Sign-off
 --------
 
-The block is signed off at release 1.2: the sign-off command passed on the
-release run with the ECO's configuration (SIGNOFF PASS, 31 checks, with the
-frozen check and the goals on the size of the change) and again with its
-release bars (``signoff run --release``), the project's rules report, clock,
-scan-shift and four-state checks passed, and no block wire lies on a
-reserved track. Release 1.1's own configuration (``make
-signoff-release-1-1``) still signs off release 1.1. The estimates above (IR
-drop with ideal feeds, the SRAM's typical-only view) stand as stated.
+The block is signed off at release 1.3: the sign-off command passed on the
+release run (SIGNOFF PASS, 30 checks, the power goals among them) and again
+with its release bars (``signoff run --release``), the project's rules
+report, clock, scan-shift and four-state checks passed, and no block wire
+lies on a reserved track. Releases 1.0 to 1.2 are rebuilt from their own
+commits (README, Releases). The estimates above (IR drop with ideal feeds,
+the SRAM's typical-only view) stand as stated.

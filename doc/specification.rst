@@ -270,11 +270,11 @@ the workload, where the SRAMs and the ungated clk_core registers drew most of
 the power (Release 1.3). The share of cycles in which each gate opens was
 measured on the RTL run of the workload.
 
-=================================  ==========  ================================  ======
+=================================  ==========  ================================  ========
 Gate                               Registers   Opens when                        Open
-=================================  ==========  ================================  ======
-``g_bank[b].u_bank.u_sram``        port 0      a write or a read (16 gates, two  48%,
-write and read gates               and port 1  a bank)                           20%
+=================================  ==========  ================================  ========
+``g_bank[b].u_bank.u_sram``        port 0      a write or a read; a read (16     48-51%,
+                                   and port 1  gates, two a bank)                19-21%
                                    clocks
 ``u_stream.entry_gen[i]``          258 an      a result is pushed into entry i   6.9%
                                    entry
@@ -282,13 +282,12 @@ write and read gates               and port 1  a bank)                          
 ``u_xtalk.result_gate_gen[c]``     3 or 1      stage 4 advances with a header,   13.8%
                                    results     a zero pixel or a pixel in cycle
                                                c
-``g_bank[b].u_bank.               32 a bank   the cycle after a read issue      19 to
-u_read_data_gate``                                                               21%
-``u_status.counter_gen[n]``        32 each,    the counter adds, or core reset   0.23%
-                                   7 counters                                    at most
+``u_bank.u_read_data_gate``        32 a bank   the cycle after a read issue      19-21%
+``u_status.counter_gen[n]``        32 each,    the counter adds, or core reset   at most
+                                   7 counters                                    0.23%
 ``u_xtalk.u_header_gate``          64          a header item issues              0.05%
 ``u_drain.record_gen[h]``          31 a half   a line closes in half h           0.03%
-=================================  ==========  ================================  ======
+=================================  ==========  ================================  ========
 
 The ACCEPTED counter keeps the free clock, because it adds in 83% of the
 cycles. A status counter's gate also opens while core reset is asserted, so
@@ -414,8 +413,8 @@ Port 0's gate opens in the cycles that write or read, because the read port
 compares its address with port 0's registered state of the same cycle to
 flag a read of the word being written. Both gates take ``test_mode`` as their
 test enable, so the SRAM clocks run in every scan mode cycle while both ports
-stay deselected. At the workload port 0's clock runs in 48% of the cycles
-and port 1's in 20%.
+stay deselected. At the workload port 0's clock runs in 48 to 51% of the
+cycles and port 1's in 19 to 21%.
 
 In the tree, an SRAM port's gate takes the place of the tap that each SRAM
 clock pin had in release 1.2. It stands beside the pin, below a hub, and the
@@ -454,3 +453,9 @@ nothing at the workload. The delay cells that balance the gated branches
 stay ahead of the gates: behind a gate their delay follows the load of the
 tree that they drive, and balancing did not settle in trial.
 
+Release 1.3 is commit 37b81b1. Its run from a clean checkout signed off the
+block with the power goals (SIGNOFF PASS, 30 checks) and every project check
+passed: 96.32 mW at the workload, 13.18 mW of it in the clock networks,
+setup +0.756 ns and hold +0.074 ns, clk_core insertion and skew at ss
+3.301 ns and 0.307 ns, and a clock slew at tt of 139.3 ps
+(runs/signoff_release_1_3.rst).

@@ -215,10 +215,48 @@ at a header of their generation and through the idle path, and that no pixel
 mixes two matrices. Each build prints its check count and ``make unit`` ends
 with the number of builds passed and failed.
 
+Clock gate units
+----------------
+
+``tests/sram_gate_tb.sv`` tests ``accum_sram`` with its two clock gates and
+the SRAM model (``make sram-gate-test``). It writes every word, then runs
+4,000 cycles of random writes and reads, half of them on eight words so that
+reads meet recent writes, 500 cycles in test mode and a read-back of every
+word. In each cycle it counts the rising edges of both macro clocks against
+the selects (port 0 on a write or a read, port 1 on a read, both in every
+test mode cycle), compares the read data with a reference memory, and checks
+that no read or write reaches the SRAM in test mode.
+
+``tests/status_unit_tb.sv`` tests ``status`` with its counter gates
+(``make status-unit-test``). Every counter input takes random values over
+its whole width, with the share of non-zero cycles drawn again every 300
+cycles, for 40,070 cycles with a core reset at the start (with no falling
+edge) and one in mid-run. Snapshots are taken through the module's own
+handshake with random gaps, and every counter is compared with a reference
+at each snapshot and at the end.
+
+Both run in four states with the kit's cell models and are part of ``make
+unit``. ``make sram-gate-test-bad`` keeps port 1 selected in test mode and
+``make status-unit-test-bad`` adds a stuck bit to the OUTSIDE_LINE increment;
+each fails its test.
+
 Mutants
 -------
 
-The sign-off mutant check with the twelve runs on release 1.2's RTL caught
+On release 1.3's RTL the mutant check caught 28 of 30 drawn mutants and 18 of
+20 in control logic, besides three proved equivalent. Survivors 14 (bit 2 of
+the OUTSIDE_LINE increment stuck at 1) and 16 (port 1 of an SRAM selected in
+test mode) are not seen by the block bench, whose runs never have one to
+three photons outside a line and never drive test mode with the SRAMs in
+view; the status and SRAM gate unit tests fail on both. Survivor 91 opens a
+correction result gate without a valid item in stage 4. Read from the RTL,
+the result registers then load a value that no output takes before the next
+valid item overwrites it; the mutant check did not prove it equivalent, and
+no test covers it. Survivor 94 is the lost reset of
+``update8_valid`` below.
+
+
+On release 1.2's RTL, the sign-off mutant check with the twelve runs caught
 30 of the 30 drawn mutants and 19 of the 20 drawn in control logic, besides
 three proved equivalent, as the ten runs did on release 1.1's. No mutant of
 that draw falls in the new pattern entry logic of ``line_control``, so the

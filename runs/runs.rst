@@ -193,3 +193,43 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
+   * - release 1.3 trial t4: SRAM gates, leaves sized; 103.05 mW, clock 14.38 mW (signoff_release_1_3.rst)
+     - 2bf7815 (copy)
+     - GDS, partial sign-off
+     - +0.790
+     - 0
+     -
+     - +0.064 (ff)
+     - 0
+     - 0
+     -
+   * - release 1.3 trial t11: register gates, gates as taps; 95.73 mW, clock 12.58 mW (signoff_release_1_3.rst)
+     - working tree before 0640b47
+     - GDS, partial sign-off
+     - +0.420
+     - 0
+     -
+     - +0.065 (ff)
+     - 0
+     - 0
+     -
+   * - release 1.3 trial t18: west registers, scan ends; 96.32 mW, clock 13.18 mW (signoff_release_1_3.rst)
+     - 5ce85dc (copy)
+     - GDS, partial sign-off
+     - +0.756
+     - 0
+     -
+     - +0.074 (ff)
+     - 0
+     - 0
+     -
+   * - release 1.3, clean checkout (signoff_release_1_3.rst)
+     - 37b81b1
+     - GDS, sign-off, hand-off
+     - +0.756
+     - 0
+     -
+     - +0.074 (ff)
+     - 0
+     - 0
+     - 46.4%

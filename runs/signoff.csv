@@ -3,20 +3,20 @@ mallet_pie,bench_lanes,12
 mallet_pie,bench_line_latency_cycles,9
 mallet_pie,bench_photons_lost,0
 mallet_pie,bench_pixel_cycles,6
-mallet_pie,cell_area_um2,579972
-mallet_pie,core_area_um2,6.28958e+06
-mallet_pie,die_area_um2,6.34246e+06
-mallet_pie,excepted_endpoints,8718
+mallet_pie,cell_area_um2,559163
+mallet_pie,core_area_um2,6.27276e+06
+mallet_pie,die_area_um2,6.32556e+06
+mallet_pie,excepted_endpoints,8764
 mallet_pie,exceptions,13
-mallet_pie,hold_slack_ns,0.075495
+mallet_pie,hold_slack_ns,0.073815
 mallet_pie,max_delays_ns,48.75
 mallet_pie,period_ns,12.5
 mallet_pie,pixel_interval_excess,60
-mallet_pie,power_mw,128.851
-mallet_pie,setup_slack_ns,0.365564
-mallet_pie,synth_cells,38665
-mallet_pie,timed_endpoints,48156
-mallet_pie,wire_length_um,3.12773e+06
+mallet_pie,power_mw,96.3204
+mallet_pie,setup_slack_ns,0.755511
+mallet_pie,synth_cells,37179
+mallet_pie,timed_endpoints,48262
+mallet_pie,wire_length_um,3.05058e+06
 mallet_pie_eco,bench_lanes,12
 mallet_pie_eco,bench_line_latency_cycles,9
 mallet_pie_eco,bench_photons_lost,0
