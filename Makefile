@@ -34,8 +34,12 @@ views: $(SRAM_VIEWS)
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(BUILD)/views
 
+# The clock gate cell's model is read from the kit as a library. The kit sets
+# a timescale and the RTL sets none, so the RTL gets the same one.
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(TOP) $(RTL_FILES) tb/sram_events_pkg.sv tb/sram_model.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ns/1ps +define+FUNCTIONAL +define+UNIT_DELAY= \
+	  --top-module $(TOP) tests/lint.vlt -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  $(RTL_FILES) tb/sram_events_pkg.sv tb/sram_model.sv
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -215,6 +215,19 @@ at a header of their generation and through the idle path, and that no pixel
 mixes two matrices. Each build prints its check count and ``make unit`` ends
 with the number of builds passed and failed.
 
+After these, six pairs of short lines are sent in which the second line's
+header waits for new coefficients right behind the first line's last pixel,
+and then one line with gaps between items in 30% of the cycles, all with
+``res_ready`` low in half the cycles. While ``item_valid`` is low the item
+flags and counts take random values, because they carry no meaning then. In
+every cycle in which stage 4 holds no valid item (a tag that the bench reads
+inside ``xtalk_control``), no result gate may open and ``res_data``,
+``res_header`` and ``res_last`` must hold (Specification, RTL freeze). They
+must also hold while ``res_valid`` is high and ``res_ready`` low. ``make
+xtalk-unit-test`` runs the five builds alone, and ``make xtalk-unit-test-bad``
+runs the bench at the package's LANES on a copy of ``xtalk_control`` whose
+result gate 5 ignores the valid tag (survivor 91), where it fails.
+
 Clock gate units
 ----------------
 
@@ -248,12 +261,17 @@ On release 1.3's RTL the mutant check caught 28 of 30 drawn mutants and 18 of
 the OUTSIDE_LINE increment stuck at 1) and 16 (port 1 of an SRAM selected in
 test mode) are not seen by the block bench, whose runs never have one to
 three photons outside a line and never drive test mode with the SRAMs in
-view; the status and SRAM gate unit tests fail on both. Survivor 91 opens a
-correction result gate without a valid item in stage 4. Read from the RTL,
-the result registers then load a value that no output takes before the next
-valid item overwrites it; the mutant check did not prove it equivalent, and
-no test covers it. Survivor 94 is the lost reset of
-``update8_valid`` below.
+view; the status and SRAM gate unit tests fail on both. Survivor 91 opens
+result gate 5 of the correction without a valid item in stage 4, whenever the
+stage's header or zero flag is set or its step is 5. The drain keeps the
+flags of its last item while ``item_valid`` is low, so the load mostly writes
+a value that the registers already hold or that the next item overwrites.
+It shows at the correction's outputs when a header waits for new coefficients
+behind a line's last pixel while that pixel's result waits on a stalled
+stream. At LANES = 12 the gate holds result 15 (channel 3, source 3), which
+is then cleared before it is taken. The block bench passes with it, and the
+mutant check did not prove the mutant equivalent. The correction unit test
+fails on it. Survivor 94 is the lost reset of ``update8_valid`` below.
 
 
 On release 1.2's RTL, the sign-off mutant check with the twelve runs caught
@@ -271,6 +289,17 @@ cleared by the reset, so the first clock edge inside a reset of the specified
 minimum length (four cycles) clears the register as the reset would. Only a
 reset with the clock stopped could show the mutant, which the specification
 does not allow, so no bench run can catch it.
+
+Lint
+----
+
+``make lint`` runs Verilator's lint with all warnings on the RTL, the bench's
+SRAM model and the clock gate cell's functional model, which it reads from the
+PDK as a library. The RTL sets no timescale, so the lint gives it the kit's
+1 ns / 1 ps. ``tests/lint.vlt`` waives six warnings, each with its reason. Two
+are the open ``busy`` and ``idle`` outputs of the banks and the correction,
+which the top does not use, and four are width extensions in the bench's SRAM
+model, which is not part of the design. Any other warning stops the lint.
 
 Not covered
 -----------

@@ -1,23 +1,35 @@
 # correction unit at several lane counts, each its own build
 UNIT_LANES := 6 7 8 10 12
+XTALK_LANES ?= $(UNIT_LANES)
 UNIT_BUILD := build/unit
 UNIT_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-UNIT_FILES := $(UNIT_KIT)/primitives.v $(UNIT_KIT)/sky130_fd_sc_hd.v \
-              rtl/mallet_pie_pkg.sv rtl/clock_gate.sv rtl/xtalk_lane.sv rtl/xtalk_control.sv \
-              tb/mallet_pie_model_pkg.sv tests/xtalk_unit_tb.sv
+UNIT_FILES = $(UNIT_KIT)/primitives.v $(UNIT_KIT)/sky130_fd_sc_hd.v \
+             rtl/mallet_pie_pkg.sv rtl/clock_gate.sv rtl/xtalk_lane.sv $(1) \
+             tb/mallet_pie_model_pkg.sv tests/xtalk_unit_tb.sv
 
-.PHONY: unit sram-gate-test sram-gate-test-bad status-unit-test status-unit-test-bad
+# build and run of xtalk_unit_tb: $(call XTALK_UNIT_RUN,LANES,BUILD_DIR,XTALK_CONTROL_FILE)
+XTALK_UNIT_RUN = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL +define+UNIT_DELAY= -j 4 \
+  --top-module xtalk_unit_tb -GLANES=$(1) -Mdir $(2) $(call UNIT_FILES,$(3)) > $(2).build.log 2>&1 && \
+  $(2)/Vxtalk_unit_tb > $(2).log 2>&1
+
+.PHONY: unit xtalk-unit-test xtalk-unit-test-bad sram-gate-test sram-gate-test-bad status-unit-test status-unit-test-bad
 
 unit:
-	@mkdir -p $(UNIT_BUILD)
 	@passed=0; failed=0; \
 	for lanes in $(UNIT_LANES); do \
+	  if $(MAKE) --no-print-directory xtalk-unit-test XTALK_LANES=$$lanes; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory status-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+xtalk-unit-test:
+	@mkdir -p $(UNIT_BUILD)
+	@failed=0; \
+	for lanes in $(XTALK_LANES); do \
 	  dir=$(UNIT_BUILD)/lanes$$lanes; \
-	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL +define+UNIT_DELAY= -j 4 --top-module xtalk_unit_tb -GLANES=$$lanes \
-	       -Mdir $$dir $(UNIT_FILES) > $$dir.build.log 2>&1 && \
-	     $$dir/Vxtalk_unit_tb > $$dir.log 2>&1 && \
-	     grep -q '^[0-9]* passed, 0 failed$$' $$dir.log; then \
-	    passed=$$((passed + 1)); \
+	  if $(call XTALK_UNIT_RUN,$$lanes,$$dir,rtl/xtalk_control.sv) && grep -q '^[0-9]* passed, 0 failed$$' $$dir.log; then \
 	    echo "lanes $$lanes: $$(grep 'passed,' $$dir.log)"; \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -25,10 +37,26 @@ unit:
 	    grep '^FAIL' $$dir.log | head -5 || true; \
 	  fi; \
 	done; \
-	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if $(MAKE) --no-print-directory status-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# a copy of the correction control whose result gate 5 takes tag_valid[4] as set
+# (sign-off mutant 91), built at the package's lane count; the bench ends with
+# $finish either way, so its failure count is the verdict
+XTALK_BAD_BUILD := $(UNIT_BUILD)/xtalk_bad
+PACKAGE_LANES = $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\);.*/\1/p' rtl/mallet_pie_pkg.sv)
+
+xtalk-unit-test-bad:
+	@mkdir -p $(XTALK_BAD_BUILD)
+	@sed 's/assign result_load = advance \&\& tag_valid\[4\] \&\&/assign result_load = advance \&\& (tag_valid[4] || cycle == 5) \&\&/' \
+	  rtl/xtalk_control.sv > $(XTALK_BAD_BUILD)/xtalk_control.sv
+	@! cmp -s rtl/xtalk_control.sv $(XTALK_BAD_BUILD)/xtalk_control.sv
+	@dir=$(XTALK_BAD_BUILD)/lanes$(PACKAGE_LANES); \
+	  rm -f $$dir.log; \
+	  $(call XTALK_UNIT_RUN,$(PACKAGE_LANES),$$dir,$(XTALK_BAD_BUILD)/xtalk_control.sv) || \
+	    test -s $$dir.log || { tail -5 $$dir.build.log; echo "xtalk unit bad: no run, see $$dir.build.log"; exit 1; }; \
+	  { grep '^FAIL' $$dir.log | head -5; grep 'passed,' $$dir.log; } || true; \
+	  grep -q '^FAIL.*result gate 5 opened with no item in stage 4' $$dir.log && \
+	  ! grep -q '^[0-9]* passed, 0 failed$$' $$dir.log
 
 # SRAM wrapper with its clock gates, in four states with the kit's cell models
 SRAM_GATE_BUILD := $(UNIT_BUILD)/sram_gate

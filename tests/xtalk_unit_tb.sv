@@ -74,6 +74,7 @@ module xtalk_unit_tb #(
   item_t expected [$];
   bit [1023:0] coef_next;
   int ready_percent = 100;
+  int gap_percent = 0;
   bit measure = 1'b0;
   longint last_pixel_cycle = -1;
   int interval_max = 0;
@@ -155,7 +156,8 @@ module xtalk_unit_tb #(
       expected.push_back(next);
       item_valid <= 1'b0;
     end
-    if (rst_n && (!item_valid || item_ready) && items.size() > 0) begin
+    if (rst_n && (!item_valid || item_ready) && items.size() > 0 &&
+        (gap_percent == 0 || $urandom_range(99, 0) >= gap_percent)) begin
       next = items.pop_front();
       item_valid <= 1'b1;
       item_header <= next.header;
@@ -163,8 +165,64 @@ module xtalk_unit_tb #(
       item_last <= next.last;
       item_epoch <= next.epoch;
       item_data <= next.data;
+    end else if (!item_valid || item_ready) begin
+      // The flags and data mean nothing while item_valid is low, so they take
+      // random values. Stale flags of a header or zero pixel would hide a gate
+      // that opens without an item.
+      item_header <= 1'($urandom_range(1, 0));
+      item_zero <= 1'($urandom_range(1, 0));
+      item_last <= 1'($urandom_range(1, 0));
+      item_epoch <= 1'($urandom_range(1, 0));
+      item_data <= random_counts(0);
     end
     res_ready <= $urandom_range(99, 0) < ready_percent;
+  end
+
+  // result registers between items, sampled between clock edges
+  int gate_edges [PIXEL_CYCLES];
+  int gate_opened [PIXEL_CYCLES];
+  int empty_cycles = 0;
+  int waiting_cycles = 0;
+  bit sampled = 1'b0;
+  bit stage4_item;
+  bit result_waiting;
+  logic [255:0] data_before;
+  logic header_before;
+  logic last_before;
+
+  for (genvar index = 0; index < PIXEL_CYCLES; index++) begin : gate_count_gen
+    always @(posedge dut.result_clk[index]) gate_edges[index]++;
+  end
+
+  always @(negedge clk) begin
+    if (sampled && rst_n) begin
+      if (!stage4_item) begin
+        empty_cycles++;
+        for (int gate = 0; gate < PIXEL_CYCLES; gate++)
+          if (gate_edges[gate] != 0)
+            check(0, $sformatf("result gate %0d opened with no item in stage 4", gate));
+        check(res_data === data_before && res_header === header_before && res_last === last_before,
+              $sformatf("results loaded with no item in stage 4: %h, before %h", res_data, data_before));
+      end
+      if (result_waiting) begin
+        check(res_valid === 1'b1 && res_data === data_before && res_header === header_before &&
+              res_last === last_before, "result changed while res_ready was low");
+        if (!stage4_item)
+          waiting_cycles++;
+      end
+    end
+    for (int gate = 0; gate < PIXEL_CYCLES; gate++) begin
+      gate_opened[gate] += gate_edges[gate];
+      gate_edges[gate] = 0;
+    end
+    sampled = rst_n;
+
+    // stage 4's valid tag has no port
+    stage4_item = dut.tag_valid[4];
+    result_waiting = res_valid === 1'b1 && !res_ready;
+    data_before = res_data;
+    header_before = res_header;
+    last_before = res_last;
   end
 
   // results against the model, in order
@@ -220,6 +278,7 @@ module xtalk_unit_tb #(
 
   initial begin
     bit [1023:0] first;
+    bit epoch;
     void'($urandom(LANES * 17 + 3));
     first = random_coef(0);
     coef = first;
@@ -262,6 +321,36 @@ module xtalk_unit_tb #(
     drain_items();
     ready_percent = 100;
     repeat (10) @(posedge clk);
+
+    // A header that waits for new coefficients leaves empty stages right
+    // behind the last pixel of the line before, while that pixel's result
+    // may wait on a stalled output. The matrices alternate between
+    // identity-like and random.
+    ready_percent = 50;
+    epoch = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      coef_next = random_coef(round % 2);
+      coef_new_epoch <= !epoch;
+      coef_pending <= 1'b1;
+      queue_line(6, 0, epoch, 10 + 2 * round);
+      queue_line(6, 0, !epoch, 11 + 2 * round);
+      drain_items();
+      epoch = !epoch;
+    end
+    check(switches == 8, $sformatf("%0d coefficient switches for six pending sets at headers", switches - 2));
+
+    // gaps between items under a stalled output
+    gap_percent = 30;
+    queue_line(60, 6, epoch, 30);
+    drain_items();
+    gap_percent = 0;
+    ready_percent = 100;
+    repeat (10) @(posedge clk);
+    check(waiting_cycles > 0, "no cycle without an item in stage 4 while a result waited");
+    for (int gate = 0; gate < PIXEL_CYCLES; gate++)
+      check(gate_opened[gate] > 0, $sformatf("result gate %0d never opened", gate));
+    $display("lanes %0d: %0d cycles without an item in stage 4, %0d of them with a result waiting", LANES,
+             empty_cycles, waiting_cycles);
     check(expected.size() == 0, "items without results");
     $display("lanes %0d: %0d pixels compared", LANES, pixels_out);
     $display("%0d passed, %0d failed", passed, failed);
