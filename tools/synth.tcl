@@ -38,7 +38,7 @@ set_reset_inputs {core_rst_n hresetn}
 # design
 set_keep_hierarchy -all -across
 read_rtl -top mallet_pie $sources
-read_sdc -read_dir /opt/signoff constraints/mallet_pie_func.sdc
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # clock gates
 # an enable that synthesis proves constant would otherwise lose its gate

@@ -14,7 +14,7 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/$(TOP)_func.sdc design.json $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) design.json $(RTL_FILES)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(@D) $(SYNTH_THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[07]|ERROR' $(@D)/synth.log || true
@@ -39,10 +39,18 @@ equiv-place: $(BUILD)/place/$(TOP).odb
 
 # constraints and taps before routing
 early: $(BUILD)/place/$(TOP).odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early_$$config || status=1; \
+	done; \
+	exit $$status
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early-synth
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/early-synth_$$config || status=1; \
+	done; \
+	exit $$status
 
 # router setting for the hand-off timing views
 export HANDOFF_VIEW_TCL := tools/handoff_view.tcl
