@@ -15,6 +15,18 @@ SIGNOFF_NAME ?= $(TOP)
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
+# speed grades of clk_core, each signed off by its own configuration; one
+# layout is built, to the faster grade
+GRADES := 80 90
+LAYOUT_GRADE := 90
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_90
+GRADE_SDC = $(BUILD)/constraints/$(TOP)_func_$(1).sdc
+export SDC_FILE := $(call GRADE_SDC,$(LAYOUT_GRADE))
+
+$(BUILD)/constraints/$(TOP)_func_%.sdc: constraints/$(TOP)_grade_%.sdc constraints/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
 include tools/tools.mk
 include flow/layout.mk
 include flow/handoff.mk
@@ -22,7 +34,7 @@ include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
 
-.PHONY: all lint bench synth place views ci signoff power-analysis clean
+.PHONY: all lint bench synth place views ci signoff power-analysis timing-classes clean
 
 all: place
 
@@ -42,16 +54,22 @@ lint:
 	  $(RTL_FILES) tb/sram_events_pkg.sv tb/sram_model.sv
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench --out $(BUILD)/signoff/bench_$$config || status=1; \
+	done; \
+	exit $$status
 
 ci:
 	bash .ci/run
 
-# sign-off in both modes at every corner, then the project's own checks on
-# the layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# sign-off of both grades in both modes at every corner, then the project's
+# own checks on the layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: views gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -62,6 +80,27 @@ power-analysis:
 	  --macro-lib $(BUILD)/signoff/$(SIGNOFF_NAME)/power/macro0.lib --macro-mw 6.0 \
 	  > $(BUILD)/signoff/$(SIGNOFF_NAME)/power_analysis.txt
 	head -30 $(BUILD)/signoff/$(SIGNOFF_NAME)/power_analysis.txt
+
+# failing or near setup endpoints of a sign-off run by start and end register
+# (CLASS_SLACK_NS, default 0), and hold buffers by the units they join
+CLASS_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+CLASS_GRADE ?= $(LAYOUT_GRADE)
+CLASS_CORNER ?= ss_100C_1v60
+CLASS_OUT ?= $(BUILD)/checks/timing_classes
+
+timing-classes: $(call GRADE_SDC,$(CLASS_GRADE))
+	mkdir -p $(CLASS_OUT)
+	CLASS_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(CLASS_CORNER).lib $(SRAM_LIB)" CLASS_ODB=$(CLASS_RUN)/layout/final.odb \
+	  CLASS_SPEF=$(CLASS_RUN)/parasitics/$(CLASS_CORNER).spef CLASS_SDC=$(call GRADE_SDC,$(CLASS_GRADE)) \
+	  CLASS_REPORT=$(CLASS_OUT)/endpoints_$(CLASS_GRADE)_$(CLASS_CORNER).tsv CLASS_SLACK_NS=$${CLASS_SLACK_NS:-0} \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/timing_classes.tcl > $(CLASS_OUT)/endpoints.log 2>&1 || \
+	  { tail -20 $(CLASS_OUT)/endpoints.log; exit 1; }
+	python3 scripts/timing_summary.py $(CLASS_OUT)/endpoints_$(CLASS_GRADE)_$(CLASS_CORNER).tsv \
+	  > $(CLASS_OUT)/classes_$(CLASS_GRADE)_$(CLASS_CORNER).txt
+	head -25 $(CLASS_OUT)/classes_$(CLASS_GRADE)_$(CLASS_CORNER).txt
+	HOLD_ODB=$(CLASS_RUN)/layout/final.odb HOLD_REPORT=$(CLASS_OUT)/hold_buffers.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(CLASS_OUT)/hold_chains.txt 2>&1
+	head -12 $(CLASS_OUT)/hold_buffers.txt
 
 clean:
 	rm -rf $(BUILD)/*

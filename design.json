@@ -80,6 +80,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
+      "constraints/mallet_pie_grade_80.sdc",
       "constraints/mallet_pie_func.sdc"
     ]
   },

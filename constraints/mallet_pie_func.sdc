@@ -1,7 +1,8 @@
 # clocks
-create_clock -name clk_core -period 12.5 [get_ports clk_core]
+# core_period comes from the speed grade's own file, read ahead of this one
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 20.0 [get_ports hclk]
-set_clock_uncertainty -setup 0.375 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core hclk}]
 
@@ -67,7 +68,7 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 # resets
 # both resets are asynchronous at the pins and reach the logic only through two-flop
 # synchronizers, so they are bounded to half a period of their own clock instead of timed.
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
@@ -75,7 +76,7 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 # the clocks are asynchronous. Each level between them enters a two-flop synchronizer, and the
 # settings and snapshot words are held by their handshakes until those levels have settled, so
 # every path between the clocks is bounded to one clk_core period instead of timed.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -1,12 +1,4 @@
-# modes, macros and crossings of the block, shared by release 1.1 and its ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mallet_pie_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mallet_pie_shift.sdc"]
+# macros and crossings of the block, shared by both speed grades
 
 # the layout reads a copy of the LEF with a gate area on each input, so that antenna repair sees the macro
 [[macro]]

@@ -1,6 +1,14 @@
-# the block, built from rtl/
+# the 80 MHz product, judged on the layout built to the 90 MHz grade
 include = ["signoff/mallet_pie.limits.toml", "signoff/mallet_pie.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mallet_pie_grade_80.sdc", "constraints/mallet_pie_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mallet_pie_shift.sdc"]
 
 # the build folder, so that a second build can be judged beside the first
 [vars]

@@ -66,7 +66,7 @@ rules-report-bad:
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES := func shift
 CLOCK_RUN = CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB)" \
-  CLOCK_DEF=$(3) CLOCK_SPEF=$$spef CLOCK_SDC=constraints/$(TOP)_$(1).sdc CLOCK_CORNER=$(2) CLOCK_MODE=$(1) \
+  CLOCK_DEF=$(3) CLOCK_SPEF=$$spef CLOCK_SDC=$(if $(filter func,$(1)),$(SDC_FILE),$(SHIFT_SDC_FILE)) CLOCK_CORNER=$(2) CLOCK_MODE=$(1) \
   CLOCK_REPORT=$(CHECKS_DIR)/clock/$(4)$(1)_$(2).txt \
   openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(4)$(1)_$(2).log 2>&1
 
@@ -81,7 +81,7 @@ CLOCK_SPEF = spef=$(SIGNOFF_PARASITICS)/$(1).spef; \
     case $(1) in ff_*) spef=$(ROUTED_SPEF_FAST);; *) spef=$(ROUTED_SPEF_SLOW);; esac; \
   fi
 
-clock-report:
+clock-report: $(SDC_FILE)
 	mkdir -p $(CHECKS_DIR)/clock
 	@pids=""; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -105,7 +105,7 @@ clock-report:
 
 # a skew and a clock slew limit below the measured ones, and a layout with
 # one SRAM clock pin off the tree
-clock-report-bad:
+clock-report-bad: $(SDC_FILE)
 	mkdir -p $(CHECKS_DIR)/clock
 	python3 tests/def_faults.py --def $(ROUTED_DEF) --lef $(CHECK_LEFS) --kind detach --out $(CHECKS_DIR)/clock/detached.def
 	@$(call CLOCK_SPEF,tt_025C_1v80); \
