@@ -3,8 +3,9 @@ Integration notes
 
 ``mallet_pie`` is handed to chip integration as one hardened block in
 sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
-final database and the last sign-off run of the same layout, and lists them
-in ``build/handoff/MANIFEST.rst``. None of them is committed. The block is
+final database and the last sign-off runs of the same layout, one for each
+speed grade of clk_core (80 MHz and 90 MHz), and lists them in
+``build/handoff/MANIFEST.rst``. None of them is committed. The block is
 release 1.3, a new implementation of release 1.2's function at lower power,
 and the figures below are from the release 1.3 run at commit 37b81b1
 (runs/signoff_release_1_3.rst).
@@ -18,27 +19,39 @@ File                               Contents
 ``mallet_pie.gds``                 layout, with the SRAMs' own GDS merged
 ``mallet_pie.lef``                 abstract: outline, pins, obstructions
 ``mallet_pie_<corner>.lib``        timing view at ss_100C_1v60, tt_025C_1v80
-                                   and ff_n40C_1v95, functional mode
+                                   and ff_n40C_1v95, functional mode, written
+                                   from the 90 MHz constraints
 ``mallet_pie.v``                   routed netlist without fill, decap or taps
 ``mallet_pie_lvs.v``               power-aware netlist used for LVS
 ``mallet_pie_<corner>.spef``       parasitics of the sign-off extraction at
                                    each corner
-``mallet_pie_func.sdc``,           constraints of both modes as written from
-``mallet_pie_shift.sdc``           the final database
+``mallet_pie_func_80.sdc``,        functional constraints at 80 MHz and at
+``mallet_pie_func_90.sdc``         90 MHz as written from the final database
+``mallet_pie_shift.sdc``           shift constraints, the same at both grades
 ``rules_report.py``,               the product rules script and its report on
 ``rules_report.txt``               the routed block
 =================================  ===========================================
 
-Each view is read back once by the open tools before the folder is complete.
-The LEF and each Liberty view are linked in a parent netlist that instantiates
+Each view is read back by the open tools before the folder is complete, and
+the timing is judged at each grade against that grade's sign-off run. The
+LEF and each Liberty view are linked in a parent netlist that instantiates
 the block, and their pins must agree with the netlist's ports. The routed
-netlist with its SPEF and SDC is timed in OpenSTA at ss and ff in both modes,
-and its worst setup and hold must agree with the sign-off's within 10 ps.
-Each port arc of a Liberty view (setup and hold at inputs, clock-to-output
-at outputs) must agree with the flat timing of the netlist and SPEF at that
-corner within 15 ps or 0.25% of the arc, whichever is larger. The views'
+netlist with its SPEF is timed in OpenSTA at ss and ff under each grade's
+functional SDC and under the shift SDC, and its worst setup and hold must
+agree with the sign-off's within 10 ps. Each port arc of a Liberty view
+(setup and hold at inputs, clock-to-output at outputs) must agree with the
+flat timing of the netlist and SPEF at that corner, with each grade's clock
+periods, within 15 ps or 0.25% of the arc, whichever is larger. The views'
 tables hold three input slews, and at ss an arc read from them lay up to
-10.7 ps from flat timing.
+10.7 ps from flat timing. Both sign-off runs must have judged this DEF, each
+with its own constraints, and their extractions must agree apart from the
+date, because one set of SPEF serves both grades.
+
+The port budgets are the same at both grades, so one set of timing views
+serves both. Only the minimum period of clk_core in a view depends on the
+grade. It is the period less the worst internal slack, which includes the
+setup uncertainty of 3% of the period, so a view written at 90 MHz gives a
+minimum period 42 ps shorter than one written at 80 MHz.
 
 The timing views cover functional mode only. Their setup and hold arcs
 include the block's 5% on-chip-variation derate, and their clock-to-output

@@ -14,7 +14,7 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   read_liberty $::env(SRAM_LIB)
   read_db $::env(HANDOFF_DB)
 
-  set channel [open $folder/${design}_func.sdc r]
+  set channel [open $::env(HANDOFF_SDC) r]
   set constraints [read $channel]
   close $channel
   regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
@@ -49,10 +49,9 @@ foreach corner $::env(HANDOFF_CORNERS) {
   read_spef -corner $corner $folder/${design}_$corner.spef
 }
 
-set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-set sdc $folder/${design}_$mode.sdc
+set sdc $::env(HANDOFF_WRITE_SDC)
 write_sdc -no_timestamp -digits 4 $sdc
 
 # driving cells by name alone
@@ -67,6 +66,6 @@ puts -nonewline $channel $constraints
 close $channel
 
 # every placed instance with its supplies, as LVS compares it with the GDS
-if {$mode eq "func"} {
-  write_verilog -include_pwr_gnd $folder/${design}_lvs.v
+if {[info exists ::env(HANDOFF_LVS)]} {
+  write_verilog -include_pwr_gnd $::env(HANDOFF_LVS)
 }

@@ -130,17 +130,46 @@ def judged(arguments):
         hashes.setdefault(os.path.basename(path), set()).add(digest)
     paths = arguments.inputs + [path for path in arguments.optional_inputs if os.path.basename(path) in hashes]
     stale = [path for path in paths if sha256(path) not in hashes.get(os.path.basename(path), set())]
-    return report, paths, stale
+    unnamed = [path for path in stale if os.path.basename(path) not in hashes]
+    other = [path for path in stale if path not in unnamed]
+    problems = []
+    if other:
+        problems.append(f"judged other versions of {' '.join(other)}")
+    if unnamed:
+        problems.append(f"does not name {' '.join(unnamed)}")
+    return report, paths, stale, " and ".join(problems)
+
+
+# digest of a SPEF without its *DATE line, which every extraction renews
+def parasitics_digest(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            head = handle.read(1 << 16)
+            digest.update(re.sub(rb"^\*DATE .*$", b"", head, count=1, flags=re.MULTILINE))
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise CheckError(f"missing {path}: {error.strerror}")
+    return digest.hexdigest()
 
 
 def sources(arguments):
-    report, paths, stale = judged(arguments)
+    report, paths, stale, problems = judged(arguments)
     if stale:
-        print(f"the sign-off report {arguments.signoff} judged other versions of {' '.join(stale)}: "
-              "make signoff must run on this layout first")
+        print(f"the sign-off report {arguments.signoff} {problems}: make signoff must run on this layout first")
+        return 1
+    if len(arguments.parasitics) != len(arguments.same_as):
+        raise CheckError("--parasitics and --same-as must name as many files")
+    differ = [path for path, other in zip(arguments.parasitics, arguments.same_as)
+              if not os.path.samefile(path, other) and parasitics_digest(path) != parasitics_digest(other)]
+    if differ:
+        print(f"the parasitics {' '.join(differ)} differ from those handed off: "
+              "both sign-off runs must extract this layout")
         return 1
     print(f"sign-off report {arguments.signoff}: verdict {report.get('verdict')}, judged "
-          + " ".join(os.path.basename(path) for path in paths))
+          + " ".join(os.path.basename(path) for path in paths)
+          + (f", parasitics as handed off at {len(arguments.parasitics)} corners" if arguments.parasitics else ""))
     return 0
 
 
@@ -171,7 +200,7 @@ def compare(arguments):
     judge = Judge()
     top = arguments.top
     readback = arguments.readback
-    judge.say(f"Read-back of the {top} hand-off views in {arguments.dir}")
+    judge.say(f"Read-back of the {top} hand-off views in {arguments.dir}, {arguments.grade} MHz grade of clk_core")
     judge.say()
     slack_tolerance = arguments.slack_tolerance_ps / 1000
     netlist = {}
@@ -180,11 +209,11 @@ def compare(arguments):
     figures = {}
 
     def signoff():
-        report, paths, stale = judged(arguments)
+        report, paths, stale, problems = judged(arguments)
         judge.say(f"Sign-off report {arguments.signoff}: verdict {report.get('verdict')}, "
                   f"{len(paths) - len(stale)} of {len(paths)} inputs as judged there "
                   f"({' '.join(os.path.basename(path) for path in paths)}).")
-        judge.check(not stale, "the sign-off report judged other versions of " + " ".join(stale))
+        judge.check(not stale, f"the sign-off report {problems}")
         figures.update(report.get("figures", {}))
 
     judge.guarded("sign-off report", signoff)
@@ -204,11 +233,12 @@ def compare(arguments):
               f"(tolerance {arguments.slack_tolerance_ps:g} ps)")
     judge.say(f"{'mode':<6} {'corner':<14} {'check':<6} {'hand-off':>10} {'sign-off':>10} {'difference':>11}  endpoint")
     worst_slack = 0.0
-    for mode in arguments.modes:
+    timed = [(mode, readback) for mode in arguments.modes] + [(mode, arguments.shared) for mode in arguments.shared_modes]
+    for mode, folder in timed:
         for corner in arguments.slack_corners:
-            def slack(mode=mode, corner=corner):
+            def slack(mode=mode, folder=folder, corner=corner):
                 nonlocal worst_slack
-                path = os.path.join(readback, f"slack_{mode}_{corner}.txt")
+                path = os.path.join(folder, f"slack_{mode}_{corner}.txt")
                 rows = facts(path)
                 own = {row[1]: (number(row[2], path), row[3] if len(row) > 3 else "") for row in rows if row[0] == "worst"}
                 if mode == arguments.modes[0] and corner == arguments.slack_corners[0]:
@@ -329,7 +359,7 @@ def compare(arguments):
         netlist["supplies"] = supplies
 
     def power_netlist():
-        path = os.path.join(readback, "lvs.txt")
+        path = os.path.join(arguments.shared, "lvs.txt")
         rows = facts(path)
         lvs["rows"] = rows
         found = {row[0]: row[1:] for row in rows if row[0] in ("instances", "open_supply_pins")}
@@ -358,7 +388,7 @@ def compare(arguments):
                   f"{found['open_supply_pins'][0]} open supply pins; " + ", ".join(supplies) + ".")
 
     def layout():
-        path = os.path.join(readback, "gds.txt")
+        path = os.path.join(arguments.shared, "gds.txt")
         rows = {row[0]: row[1:] for row in facts(path)}
         required = ("top_cells", "bbox", "lef_size", "empty_cells", "macro", "labels", "labels_off_pin",
                     "pins_unlabelled", "labels_unknown")
@@ -397,9 +427,9 @@ def compare(arguments):
 
     judge.say()
     if judge.failures:
-        judge.say(f"READBACK FAIL: {len(judge.failures)} problems")
+        judge.say(f"READBACK FAIL ({arguments.grade} MHz): {len(judge.failures)} problems")
     else:
-        judge.say(f"READBACK PASS: worst slack difference {worst_slack * 1000:.1f} ps, "
+        judge.say(f"READBACK PASS ({arguments.grade} MHz): worst slack difference {worst_slack * 1000:.1f} ps, "
                   f"worst port arc difference {worst_arc * 1000:.1f} ps")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(judge.lines) + "\n")
@@ -422,12 +452,17 @@ def main():
     origin.add_argument("--signoff", required=True)
     origin.add_argument("--inputs", nargs="+", required=True)
     origin.add_argument("--optional-inputs", nargs="*", default=[])
+    origin.add_argument("--parasitics", nargs="*", default=[], help="this run's SPEF at each corner")
+    origin.add_argument("--same-as", nargs="*", default=[], help="the SPEF handed off at each corner")
 
     judge = commands.add_parser("compare", help="judge the read-back facts")
     judge.add_argument("--dir", required=True)
-    judge.add_argument("--readback", required=True)
+    judge.add_argument("--grade", required=True)
+    judge.add_argument("--readback", required=True, help="facts of this grade's constraints")
+    judge.add_argument("--shared", required=True, help="facts that no grade changes")
     judge.add_argument("--top", required=True)
-    judge.add_argument("--modes", nargs="+", required=True)
+    judge.add_argument("--modes", nargs="+", required=True, help="modes timed with this grade's constraints")
+    judge.add_argument("--shared-modes", nargs="*", default=[], help="modes timed once for every grade")
     judge.add_argument("--corners", nargs="+", required=True)
     judge.add_argument("--slack-corners", nargs="+", required=True)
     judge.add_argument("--signoff", required=True)

@@ -49,7 +49,7 @@ dict for {master count} $masters {
 
 # slack as sign-off reads it
 if {$::env(CHECK) eq "slack"} {
-  read_sdc $folder/${design}_$::env(MODE).sdc
+  read_sdc $::env(SDC)
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
@@ -65,7 +65,7 @@ if {$::env(CHECK) eq "slack"} {
 }
 
 # port arcs
-read_sdc $::env(PORT_SDC)
+read_sdc $::env(SDC)
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 write_facts $::env(RESULT) [concat $facts [port_facts]]
