@@ -147,6 +147,7 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
   set means [branch_means $clock $heads]
   set delays [dict create {*}$cells]
   set natural {}
+  set latest ""
   foreach head $heads {
     lassign $head name input output
     if {![dict exists $means $name]} {
@@ -156,10 +157,14 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
     foreach cell [delay_chain $name $input] {
       set mean [expr {$mean - [dict get $delays [[[$block findInst $cell] getMaster] getName]]}]
     }
+    if {$latest eq "" || $mean > [tcl::mathfunc::max {*}$natural]} {
+      set latest $name
+    }
     lappend natural $mean
   }
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$natural]
+    puts [format "balance %s: latest without delay cells %.3f ns below %s" $clock $target $latest]
   }
   puts [format "balance %s: branch means %.3f to %.3f ns, target %.3f ns" $clock \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]

@@ -226,8 +226,10 @@ proc add_trunk_buffer {name net_name location loads} {
 # each at its taps' centroid. The hubs of each side are cut into branches of
 # at most CLOCK_BRANCH_HUBS, driven from the foot of the corridor. Every
 # register is then four trunk buffers below the pin. A clock gate hangs on
-# the nearest branch of its side, level with the hubs, and drives taps of
-# its own.
+# the nearest branch of its side that drives fewer than CLOCK_BRANCH_LOADS
+# hubs and gates, level with the hubs, and drives taps of its own. Gates
+# that took the nearest branch alone loaded one with 11 pins and 0.46 pF,
+# whose slew of 0.7 ns set the latest branch and moved it with placement.
 set taps {}
 set hubs {}
 set side_gates {}
@@ -267,24 +269,37 @@ foreach side {west middle east} columns {{west read_west} {corridor} {read_east 
   }]
   set groups [split_groups $side_hubs $::env(CLOCK_BRANCH_HUBS)]
   set group_iterms [lmap group $groups {concat {*}[lmap item $group {lindex $item 1}]}]
+  set group_places [lmap group $groups {centroid $group}]
+  set group_loads [lmap group $groups {llength $group}]
   foreach gate $side_gates {
     lassign $gate kind iterms x y column
     if {$column ni $columns} {
       continue
     }
-    set nearest 0
-    set best ""
+    # the nearest branch with room, else a branch of its own
+    set order {}
     set index 0
-    foreach group $groups {
-      lassign [centroid $group] group_x group_y
-      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $index
-      }
+    foreach place $group_places {
+      lassign $place group_x group_y
+      lappend order [list $index [expr {abs($x - $group_x) + abs($y - $group_y)}]]
       incr index
     }
+    set order [lsort -real -index 1 $order]
+    set nearest ""
+    foreach entry $order {
+      if {[lindex $group_loads [lindex $entry 0]] < $::env(CLOCK_BRANCH_LOADS)} {
+        set nearest [lindex $entry 0]
+        break
+      }
+    }
+    if {$nearest eq ""} {
+      set nearest [llength $group_iterms]
+      lappend group_iterms {}
+      lappend group_places [list $x $y]
+      lappend group_loads 0
+    }
     lset group_iterms $nearest [concat [lindex $group_iterms $nearest] $iterms]
+    lset group_loads $nearest [expr {[lindex $group_loads $nearest] + 1}]
   }
   set index 0
   foreach iterms $group_iterms {
@@ -627,7 +642,9 @@ estimate_parasitics -placement
 write_timing_report $::env(RESULTS_DIR)/timing_tree.rpt "after the clock tree, before repair, placement parasitics"
 
 # repair at both corners in both modes
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# Removing buffers can take a port's own buffer and leave an inverter at the
+# pin (ahb_haddr[6] at 90 MHz), so none are removed after placement either.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # scan_en and test_mode trees again

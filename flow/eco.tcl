@@ -193,7 +193,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     hold_test_ports
   }
   if {$setup_short} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
   }
   if {$hold_short} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

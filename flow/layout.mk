@@ -9,7 +9,6 @@ export ADDITIONAL_LEFS := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export LIB_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export SYNTH_NETLIST_FILES ?= $(BUILD)/synth/$(TOP).v
-export SDC_FILE ?= constraints/$(TOP)_func.sdc
 export SHIFT_SDC_FILE ?= constraints/$(TOP)_shift.sdc
 # corners of timing repair after the tree; the SRAM has a typical view only
 export LIBERTY_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -50,9 +49,10 @@ export CLOCK_GATE_LEAF_SPAN := 150
 export CLOCK_GATE_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_HUB_LOADS := 4
 export CLOCK_BRANCH_HUBS := 3
+export CLOCK_BRANCH_LOADS := 6
 export CLOCK_LEAF_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SLEW := 0.18
-export CLOCK_GATED_LEAF_SLEW := 0.15
+export CLOCK_GATED_LEAF_SLEW := 0.14
 export CLOCK_LATE_AIM := 3.25
 export CTS_BUF_LIST := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE := 40

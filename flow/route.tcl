@@ -90,7 +90,7 @@ if {$violations > 0} {
   set repaired 1
 }
 if {[worst_slack max] < $::env(SETUP_SLACK_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
   set repaired 1
 }
 if {[worst_slack min] < $::env(ROUTE_HOLD_MARGIN)} {
