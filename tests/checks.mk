@@ -66,7 +66,7 @@ rules-report-bad:
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES := func shift
 CLOCK_RUN = CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(2).lib $(SRAM_LIB)" \
-  CLOCK_DEF=$(3) CLOCK_SPEF=$$spef CLOCK_SDC=$(if $(filter func,$(1)),$(SDC_FILE),$(SHIFT_SDC_FILE)) CLOCK_CORNER=$(2) CLOCK_MODE=$(1) \
+  CLOCK_DEF=$(3) CLOCK_SPEF=$$spef CLOCK_SDC=$$(if [ $(1) = func ]; then echo $(SDC_FILE); else echo $(SHIFT_SDC_FILE); fi) CLOCK_CORNER=$(2) CLOCK_MODE=$(1) \
   CLOCK_REPORT=$(CHECKS_DIR)/clock/$(4)$(1)_$(2).txt \
   openroad -no_init -no_splash -threads 1 -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$(4)$(1)_$(2).log 2>&1
 
