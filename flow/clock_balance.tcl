@@ -141,7 +141,7 @@ proc remove_delay_cell {inst} {
 # one, as far as that brings it nearer. A target given from an earlier round
 # is kept, so that the heads do not chase one another. Returns the target,
 # the new cells and the nets whose pins changed.
-proc balance_branches {clock heads tolerance cells {target ""}} {
+proc balance_branches {clock heads tolerance cells {target ""} {floor ""}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set means [branch_means $clock $heads]
@@ -165,6 +165,9 @@ proc balance_branches {clock heads tolerance cells {target ""}} {
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$natural]
     puts [format "balance %s: latest without delay cells %.3f ns below %s" $clock $target $latest]
+    if {$floor ne "" && $floor > $target} {
+      set target $floor
+    }
   }
   puts [format "balance %s: branch means %.3f to %.3f ns, target %.3f ns" $clock \
     [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]

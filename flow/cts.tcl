@@ -400,8 +400,7 @@ foreach gate $tap_gates {
 }
 
 # hclk taps
-# The tree builder serves hclk from its pin. The registers that hclk
-# reaches without a gate hang on taps of their own, and its gates are sized
+# The registers that hclk reaches without a gate hang on taps of their own, and its gates are sized
 # up as those of clk_core, so that both kinds of branch can be balanced.
 set hclk_sinks {}
 foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
@@ -425,12 +424,46 @@ foreach group [split_groups $hclk_sinks $::env(CLOCK_TAP_SINKS)] {
 }
 puts "hclk: $index taps"
 
+# hclk trunk
+# The tree builder gave hclk five levels of small buffers from its pin to the
+# gates, which set hclk 0.6 to 1 ns behind clk_core and took two hold buffers
+# on each snapshot bit that test capture times between the two trees. Its
+# gates and taps are cut into hubs of at most CLOCK_HUB_LOADS and the hubs
+# into branches of at most CLOCK_BRANCH_HUBS, below a root under the pin, as
+# clk_core's are.
+set hclk_port [$block findBTerm hclk]
+set hclk_heads {}
+foreach iterm [[$hclk_port getNet] getITerms] {
+  set box [$iterm getBBox]
+  lappend hclk_heads [list head [list $iterm] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set hclk_hubs {}
+set index 0
+foreach group [split_groups $hclk_heads $::env(CLOCK_HUB_LOADS)] {
+  set inst [add_trunk_buffer clock_hclk_hub_$index clock_trunk_hclk_hub_$index [centroid $group] \
+    [concat {*}[lmap item $group {lindex $item 1}]]]
+  lappend hclk_hubs [list hub [list [$inst findITerm A]] {*}[centroid $group]]
+  incr index
+}
+set hclk_branches {}
+set index 0
+foreach group [split_groups $hclk_hubs $::env(CLOCK_BRANCH_HUBS)] {
+  set inst [add_trunk_buffer clock_hclk_branch_$index clock_trunk_hclk_branch_$index [centroid $group] \
+    [concat {*}[lmap item $group {lindex $item 1}]]]
+  lappend hclk_branches [$inst findITerm A]
+  incr index
+}
+set pin_box [$hclk_port getBBox]
+add_trunk_buffer clock_hclk_root clock_trunk_hclk [list [$pin_box xMin] [expr {[$core yMax] - 10 * $dbu}]] $hclk_branches
+puts "hclk trunk: [llength $hclk_branches] branches, [llength $hclk_hubs] hubs"
+
 # trunk nets
 # From the pin to the taps' inputs. Through the clock layer range they keep
 # to met3 and met4. Like every clock net they have the default width and
 # spacing: with double spacing a turn on met4 cost the router more than one
 # on met2, which product rule 1 forbids to a trunk.
-set trunk_nets [concat [list [$clock_net getName]] $gate_outputs]
+set trunk_nets [concat [list [$clock_net getName] [[$hclk_port getNet] getName]] $gate_outputs]
 foreach name $trunk_buffers {
   set net [[[$block findInst $name] findITerm X] getNet]
   if {[$net getName] ni $tap_nets} {
@@ -448,22 +481,52 @@ foreach net $trunk_nets {
 }
 
 # leaves
-# The tree builder works below the taps, behind the gates of hclk, and on
-# hclk from its pin, and gives its nets no non-default rule either.
+# The tree builder works below the taps and behind the gates of hclk, and
+# gives its nets no non-default rule either.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && $inst ni $core_gates && $inst ni $macro_gates && $inst ni $tap_gates} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set hclk_net [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $hclk_net] \
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
   -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none
 report_cts -out_file $::env(RESULTS_DIR)/cts.rpt
+
+# gates without a tree
+# The tree builder leaves a gate of a few registers without buffers, so the
+# gate drives their clock pins over the wire to them (193 um and 152 ps at tt
+# behind an hclk pattern gate in trial u6). Each such gate gets a leaf at its
+# registers' centroid, which the leaf sizes below fit.
+set bare_gates 0
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || $inst in $macro_gates} {
+    continue
+  }
+  set sinks {}
+  foreach load [gate_loads $inst] {
+    if {[[[$load getInst] getMaster] isSequential]} {
+      set box [$load getBBox]
+      lappend sinks [list sink [list $load] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [centroid $sinks] x y
+  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  insert_buffer -buffer_cell $::env(CLOCK_GATE_LEAF_CELL) \
+    -load_pins [get_pins [pin_names [concat {*}[lmap item $sinks {lindex $item 1}]]]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_leaf_buffer_${name}_bare -net_name clock_gated_${name}_bare
+  incr bare_gates
+}
+puts "gates without a tree: $bare_gates given a leaf"
 
 # legalization
 detailed_placement
@@ -509,6 +572,8 @@ proc behind_gate {inst} {
 }
 
 set leaf_sizes [dict create]
+set over_aim {}
+set over_list {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {__clkbuf_[0-9]+$} [$master getName]] || [dict exists $trunk_names [$inst getName]]} {
@@ -536,9 +601,61 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  set clock_sinks [llength [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE clk0 clk1}} { set iterm } else { continue }
+  }]]
+  if {$clock_sinks > 0 && $slew > $aim * (1 + $::env(CLOCK_LEAF_SPLIT_MARGIN))} {
+    lappend over_aim $inst
+  }
+  if {$clock_sinks > 0 && $slew > $aim} {
+    lappend over_list [format "%.3f/%.2f %s" $slew $aim [$inst getName]]
+  }
   dict incr leaf_sizes [[$inst getMaster] getName]
 }
 puts "leaf sizes: $leaf_sizes"
+
+# leaves over their aim
+# A clkbuf_16 leaf whose slowest pin still misses its aim drives too much
+# wire: 16 registers on 476 um gave 141.7 ps at tt behind a coefficient gate
+# in trial u4. Its registers are cut in two at the median of the wider side,
+# and the second half gets a leaf of its own on the same input net.
+set split_leaves 0
+foreach inst $over_aim {
+  set net [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend sinks [list sink [list $iterm] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  lassign [split_groups $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
+  set name [$inst getName]_half
+  set feed_net [[$inst findITerm A] getNet]
+  set held [$feed_net isDoNotTouch]
+  make_instance $name [get_lib_cells */[[$inst getMaster] getName]]
+  make_net ${name}_net
+  # a tap's net is held under dont_touch from the trunk on
+  $feed_net setDoNotTouch 0
+  connect_pin [$feed_net getName] $name/A
+  $feed_net setDoNotTouch $held
+  connect_pin ${name}_net $name/X
+  foreach pin [pin_names [concat {*}[lmap item $moved {lindex $item 1}]]] {
+    disconnect_pin [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    connect_pin ${name}_net $pin
+  }
+  set half [$block findInst $name]
+  $half setLocation {*}[centroid $moved]
+  $half setPlacementStatus PLACED
+  $inst setLocation {*}[centroid $kept]
+  incr split_leaves
+}
+puts "leaves over their aim: [llength $over_list], [llength $over_aim] by more than the margin, $split_leaves cut in two"
+puts [join [lrange [lsort -decreasing $over_list] 0 4] \n]
 detailed_placement
 
 # late branches
@@ -601,7 +718,10 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set touched {}
   dict for {clock heads} $balance_heads {
     set target [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : ""}]
-    lassign [balance_branches $clock $heads $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELLS) $target] \
+    # hclk is padded to clk_core's target at least, so that test capture
+    # between the two trees needs no hold buffers for their difference
+    set floor [expr {$clock eq "hclk" && [dict exists $targets clk_core] ? [dict get $targets clk_core] : ""}]
+    lassign [balance_branches $clock $heads $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELLS) $target $floor] \
       target new nets
     dict set targets $clock $target
     lappend delays {*}$new

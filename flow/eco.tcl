@@ -164,7 +164,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set touched {}
   dict for {clock list} $heads {
     set target [expr {[dict exists $targets $clock] ? [dict get $targets $clock] : ""}]
-    lassign [balance_branches $clock $list $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELLS) $target] \
+    set floor [expr {$clock eq "hclk" && [dict exists $targets clk_core] ? [dict get $targets clk_core] : ""}]
+    lassign [balance_branches $clock $list $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_CELLS) $target $floor] \
       target new nets
     dict set targets $clock $target
     lappend delays {*}$new
