@@ -80,6 +80,21 @@ set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {round(($ratio * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# outline
+# Integration holds the block's outline from release 1.3 on, so DIE_SIZE_UM
+# fixes the die, and the cells of a new netlist only change the utilization.
+if {$::env(DIE_SIZE_UM) ne ""} {
+  lassign $::env(DIE_SIZE_UM) fixed_width fixed_height
+  set core_rows [expr {round(($fixed_height - 2 * $margin_y) / $row_height)}]
+  set core_height [expr {$core_rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set core_width [expr {round(($fixed_width - 2 * $margin_x) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  if {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001} {
+    error "DIE_SIZE_UM $::env(DIE_SIZE_UM) is not a whole number of sites and rows inside the margins"
+  }
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -19,6 +19,8 @@ export FAST_LIB_FILES := $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 # floorplan
 export CORE_UTILIZATION := 45
 export DIE_ASPECT_RATIO := 0.625
+# release 1.3's die, which integration holds
+export DIE_SIZE_UM := 3181.36 1988.32
 export PLACE_SITE := unithd
 export TAP_CELL_NAME := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14
@@ -167,7 +169,8 @@ $(ROUTED_PICTURE): $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-  --utilization $(CORE_UTILIZATION) --aspect-ratio $(DIE_ASPECT_RATIO) --max-layer $(MAX_ROUTING_LAYER)
+  --utilization $(CORE_UTILIZATION) --aspect-ratio $(DIE_ASPECT_RATIO) --max-layer $(MAX_ROUTING_LAYER) \
+  $(if $(DIE_SIZE_UM),--die-size $(DIE_SIZE_UM))
 
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/$(TOP).def $(if $(CELL_AREA_UM2),--cell-area $(CELL_AREA_UM2)) \
@@ -181,6 +184,7 @@ check-floorplan-bad:
 	cat $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAILED: ' $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAIL die .* more than one site' $(BUILD)/floorplan/bad_case.txt
+	grep -q '^FAIL die .* that integration holds' $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAIL west register u_scan .* from fe_photon_valid\[0\], over' $(BUILD)/floorplan/bad_case.txt
 	grep -q '^FAIL chain 0: u_scan .* from scan_out\[0\], over' $(BUILD)/floorplan/bad_case.txt
 

@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--aspect-ratio", type=float, required=True, help="DIE_ASPECT_RATIO")
     parser.add_argument("--max-layer", required=True, help="MAX_ROUTING_LAYER")
     parser.add_argument("--cell-area", type=float, help="cell area that sized the core of a stand-in netlist")
+    parser.add_argument("--die-size", nargs=2, type=float, help="the die that integration holds, in um")
     parser.add_argument("--guides", help="global routing guides")
     args = parser.parse_args()
 
@@ -144,6 +145,9 @@ def main():
     die_height = (die[3] - die[1]) / dbu
     note(f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1; "
          f"core {core_width:.2f} x {core_height:.2f} um, {core_width / core_height:.3f}:1")
+    if args.die_size and (abs(die_width - args.die_size[0]) > 0.001 or abs(die_height - args.die_size[1]) > 0.001):
+        fail(f"die {die_width:.2f} x {die_height:.2f} um, not the {args.die_size[0]:.2f} x {args.die_size[1]:.2f} um "
+             f"that integration holds")
     if abs(die_width - OUTLINE_RATIO * die_height) > site_width / dbu:
         fail(f"die {die_width / die_height:.4f}:1, {die_width - OUTLINE_RATIO * die_height:+.2f} um from "
              f"{OUTLINE_RATIO}:1 in width, more than one site")
