@@ -375,6 +375,15 @@ foreach gate $core_gates {
     }
     incr index
   }
+
+  # A gate of several taps drives them through a clkbuf_16 beside it. A
+  # coefficient gate that drove its two taps itself took 0.93 ns at 0.66 ns
+  # of slew and gave the latest sink (3.47 ns at ss in trial u8).
+  if {$index > 1} {
+    set box [$gate getBBox]
+    add_trunk_buffer clock_driver_$name clock_drive_$name \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] [gate_loads $gate]
+  }
 }
 
 # leaves below the gates that stand as taps, as below a gate's taps

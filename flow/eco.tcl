@@ -258,10 +258,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   # Trunk nets that break the antenna rules are routed again, and repaired
   # before their pins get via stacks, so that a diode's pin gets one too.
+  # Gate outputs are held under dont_touch as trunks are, so they count here
+  # too (a coefficient gate's output broke the side-area ratio in trial w1).
   set antenna_trunks {}
   if {$antennas > 0} {
     set violating [antenna_nets $::env(RESULTS_DIR)/antenna.rpt]
-    foreach name [clock_trunk_nets] {
+    foreach name [clock_trunk_nets -gates] {
       if {$name in $violating} {
         lappend antenna_trunks $name
         set net [$block findNet $name]
@@ -320,7 +322,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         if {$name in $violating} { continue } else { set name }
       }]
       set freed {}
-      foreach name $trunks {
+      foreach name [clock_trunk_nets -gates] {
         set net [$block findNet $name]
         if {$name ni $kept && $net ne "NULL" && [$net isDoNotTouch]} {
           $net setDoNotTouch 0

@@ -264,6 +264,16 @@ proc clock_trunk_nets {{option ""}} {
         set load_kind buffer
       } elseif {[regexp $gate $master] && $pin eq "CLK"} {
         set load_kind gate
+        # a net into a gate that drives buffers has a buffer below it, as
+        # the rules report counts trunks
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          foreach gate_load [$gated getITerms] {
+            if {[$gate_load isInputSignal] && [regexp $repeater [[[$gate_load getInst] getMaster] getName]]} {
+              set feeds_buffers 1
+            }
+          }
+        }
       } else {
         continue
       }
