@@ -5,9 +5,11 @@ The plan was reviewed by reading it against the Mallet-PIE partition hand-off
 sheet, working concrete cases through it. R1 to R14 come from the first review
 of the plan, S1 to S6 from a second one, T1 to T4 from the review of
 release 1.2's change to the line pattern at the triggers and gates, which
-worked cases through the specification and the patch alone, and U1 to U9
-from the review of release 1.3's clock and gating plan, which worked cases
-through the requirements, the specification and the change alone. Each row gives the failing case, its
+worked cases through the specification and the patch alone, U1 to U9
+from the review of release 1.3's clock and gating plan, and V1 to V4 from
+the review of release 1.4's speed grade, both of which worked cases through
+the requirements, the specification and the change alone. G1 and G2 come
+from a review of the speed grade's budgets against release 1.3's figures. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
 
@@ -257,4 +259,50 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - The gate stands beside the pin, and the delay cells behind it at the
        gate; the antenna and slew checks judge the pins.
      - sign-off antenna and electrical checks
-
+   * - G1
+     - The grade's power check fails when its workload runs at 80 MHz: the
+       check holds the workload's clock to the signed-off period within 1%,
+       and the bench took the 12.5 ns of the design file.
+     - serious
+     - The 90 MHz configuration has its own design file with clk_core at
+       11.111 ns, so every run of its bench, the workload included, runs at
+       that period, and its power and IR figures come from that run.
+     - grade's power and ir checks in the release run
+   * - G2
+     - Port budgets count from the mean arrival of every clk_core register,
+       so a large group clocked late on purpose moves every port's budget.
+     - minor
+     - No group is clocked apart on purpose. The mean arrival of each grade
+       and corner is stated in the integration notes with the port slacks.
+     - grade's port timing in the release run
+   * - V1
+     - The clock slew at tt missed its 140 ps goal: 141.7 ps at
+       ``u_config.channel_gen[0].coef_q[4]``, whose leaf is a ``clkbuf_16``
+       driving 16 pins on 476 um of wire, so the leaf sizing could not help.
+     - serious
+     - A ``clkbuf_16`` leaf still 20% over its aim is cut in two; a gate that
+       the tree builder left bare gets a leaf (an hclk gate gave 152 ps).
+     - sign-off clocks check and ``clock_slew_ps`` goal, both grades
+   * - V2
+     - clk_core insertion at ss rose from 3.301 to 3.43 and 3.44 ns, within
+       60 ps of 3.5 ns, and its latest sink moved between trials (a drain
+       word gate, then a coefficient gate) through their gate and tap nets
+       (0.66 and 0.58 ns of slew), which the branch limit does not reach.
+     - minor
+     - A gate of several taps drives them through a ``clkbuf_16`` beside it
+       (3.408 ns and 0.343 ns in the release). The latest sink still lies on
+       gate and tap nets that the balance does not see, so it can still move;
+       stated, with the margin given up, in the run record.
+     - ``make clock-report`` in the release run
+   * - V3
+     - The clock report of func mode read the shift constraints, because
+       make chose the file on the text of a shell variable.
+     - minor
+     - The shell chooses the file by mode.
+     - ``make clock-report`` report headers
+   * - V4
+     - The specification gave clk_core at 12.5 ns alone, leaf aims of
+       0.20 ns and no branch limit under Layout measures.
+     - minor
+     - Both grades, the leaf aims of the flow and the branch limit are stated.
+     - review

@@ -61,9 +61,10 @@ but not on its checks.
 Outline and supplies
 --------------------
 
-The origin is the lower left corner of the die. The die is 3,185.50 x
-1,991.04 um (6,342,458 um2, 1.5999:1), and the core 3,176.30 x 1,980.16 um,
-starting at (4.60, 5.44).
+The origin is the lower left corner of the die. The die is 3,181.36 x
+1,988.32 um (6,325,562 um2, 1.6000:1), and the core 3,172.16 x 1,977.44 um,
+starting at (4.60, 5.44). The floorplan holds this die from release 1.3 on,
+so the pins stand where release 1.3 put them.
 
 The supplies are VDD (1.8 V) and VSS. Their pins are the block's met5 straps,
 which run east to west across the core (x = 4.60 to 3,180.90 um): 40 VDD and
@@ -151,35 +152,51 @@ the release run).
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the port registers of the
-port's clock:
+Port budgets count from the mean clock arrival of the port's clock, and stay
+in nanoseconds at both grades of clk_core, so a faster grade leaves the block
+less of each period:
 
-=========================  ==========  ===================================
-Ports                      Clock       Input and output delay
-=========================  ==========  ===================================
-``fe_`` (west)             clk_core    8.1 ns of 12.5 ns
-``img_`` (east)            clk_core    5.6 ns of 12.5 ns
-``ahb_`` (north)           hclk        11.0 ns of 20 ns
-``beam_`` (north, inputs)  clk_core    5.0 ns of 12.5 ns
-scan ports, shift mode     both        20 ns of 40 ns
-=========================  ==========  ===================================
+=========================  ==========  ===============  ===============
+Ports                      Clock       80 MHz           90 MHz
+=========================  ==========  ===============  ===============
+``fe_`` (west)             clk_core    8.1 of 12.5 ns   8.1 of 11.111 ns
+``img_`` (east)            clk_core    5.6 of 12.5 ns   5.6 of 11.111 ns
+``beam_`` (north, inputs)  clk_core    5.0 of 12.5 ns   5.0 of 11.111 ns
+``ahb_`` (north)           hclk        11.0 of 20 ns    11.0 of 20 ns
+scan ports, shift mode     both        20 of 40 ns      20 of 40 ns
+=========================  ==========  ===============  ===============
 
-The budgets are taken from the mean clock arrival at the port registers,
-which the sign-off measured in the release run. A parent that balances its
-own registers to the block's uses these figures:
+The mean arrivals below are those that the sign-off measured on the release
+1.4 layout, which both grades share. No register group is clocked apart on
+purpose, so the clk_core mean moved only with the tree: 0.099 ns later at ss
+than release 1.3's, which every clk_core input budget loses and every output
+budget gains. hclk's trunk is new, and its mean came 0.99 ns earlier at ss.
 
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, port registers      3.000     1.679     1.105
-hclk, port registers          4.416     2.412     1.566
-clk_core insertion, latest    3.301     1.847     1.229
-clk_core skew                 0.307     0.189     0.157
+clk_core, mean                3.099     1.734     1.141
+hclk, mean                    3.428     1.882     1.229
 ============================  ========  ========  ========
 
-Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The insertion delay
-of clk_core is 0.199 ns under its limit of 3.5 ns at ss, and its skew 0.293
-ns under its limit of 0.6 ns.
+The worst port slacks, from an OpenSTA session on the release layout with the
+sign-off's parasitics and each grade's functional constraints:
+
+=====================  ===============  ===============  ===============
+Ports                  80 MHz setup,    90 MHz setup,    hold, ff
+                       ss (ns)          ss (ns)          (ns)
+=====================  ===============  ===============  ===============
+``fe_`` inputs         1.968            0.620            0.152
+``fe_`` outputs        2.023            0.675            0.269
+``beam_`` inputs       4.622            3.274            0.338
+``img_ready``          2.781            1.434            0.179
+``img_`` outputs       4.306            2.959            0.432
+``ahb_`` inputs        2.128            2.128            0.135
+``ahb_`` outputs       2.155            2.155            0.434
+=====================  ===============  ===============  ===============
+
+Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Insertion and skew
+of clk_core are given in the README from the project's clock report.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
 and met4 only; met1 and met2 of a trunk net lie only inside the cell whose

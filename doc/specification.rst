@@ -50,7 +50,8 @@ deselected and their clock gates are open, and scan_en opens every register
 clock gate. A chain that passes from one
 clock tree to the other does so through a lockup latch, and no chain ends on a
 synchronizer's first stage. Setup uncertainty is 3% of each period (0.375,
-0.6 and 1.2 ns) and hold uncertainty 50 ps.
+0.6 and 1.2 ns) and hold uncertainty 50 ps. The 90 MHz grade runs clk_core at
+11.111 ns in func, with 0.333 ns of setup uncertainty (Release 1.4).
 
 Pipeline
 --------
@@ -218,8 +219,33 @@ These measures of the layout flow follow from sign-off findings and trials:
   two levels, which set the delay that every other branch was padded to.
 * Every clock leaf, whether the tree builder or the flow placed it, is the
   smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` whose slowest pin
-  stays within 0.20 ns at the slow corner on placement parasitics, which
-  keeps the clock slew at tt under 140 ps (release 1.3).
+  stays within 0.18 ns at the slow corner on placement parasitics, or within
+  0.15 ns behind a gate, which keeps the clock slew at tt under 140 ps
+  (release 1.3). A ``clkbuf_16`` leaf that still misses its aim by more than
+  20% is cut in two at the median of its registers, each half with a leaf of
+  its own: 16 coefficient registers on 476 um of one leaf's wire gave
+  141.7 ps at tt (release 1.4, trial u4).
+* A clock gate that the tree builder left without buffers, because it has few
+  registers, gets a leaf at its registers' centroid. An hclk pattern gate
+  that drove its eight registers over 193 um gave 152 ps at tt (trial u6).
+* A clk_core branch drives at most six hubs and gates. A gate takes the
+  nearest branch with room, else a branch of its own. Taking the nearest
+  branch alone, gates loaded one branch with 11 pins and 0.46 pF, whose slew
+  of 0.7 ns set the latest branch.
+* Timing repair after placement removes no buffers, since a removal at the
+  clock tree stage left an inverter as the only cell on ``ahb_haddr[6]``.
+* A clk_core gate whose registers need several taps drives them through a
+  ``clkbuf_16`` beside it. A coefficient gate that drove its two taps itself
+  took 0.93 ns at 0.66 ns of slew and gave the latest sink.
+* hclk's trunk is built by hand from its pin to its gates and its tap, as
+  clk_core's is, and hclk is balanced to clk_core's target at least.
+* The floorplan holds the die at 3,181.36 x 1,988.32 um, release 1.3's, so
+  that a new netlist changes only the utilization and every pin stays where
+  integration has it.
+* The flow's list of clock trunks, which decides the nets held to product
+  rule 1 while routing and repaired for antennas with the trunks, counts a
+  net into a gate that drives buffers, as the rules report does, and the
+  ECO's antenna repair frees the gates' output nets as it frees the trunks.
 * The ``scan_en`` and ``test_mode`` trees are held by case analysis in both
   modes, so the ECO lifts the case and repairs them on routed wires with a
   20% margin on slew and capacitance.
@@ -296,6 +322,10 @@ an edge, loads the reset value. The drain's 256-bit item word loads in only
 13.8% of the cycles too, but its registers span the die between the banks and
 the correction lanes, and its gate made the latest clock branch (Design
 review, U1), so it keeps its load enable on the free clock.
+
+Release 1.4 changes no RTL. The 90 MHz grade closed with synthesis and
+layout measures alone (Release 1.4), and the locked bench passes unchanged
+at both periods.
 
 Release 1.0
 -----------
@@ -459,3 +489,64 @@ passed: 96.32 mW at the workload, 13.18 mW of it in the clock networks,
 setup +0.756 ns and hold +0.074 ns, clk_core insertion and skew at ss
 3.301 ns and 0.307 ns, and a clock slew at tt of 139.3 ps
 (runs/signoff_release_1_3.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 adds a speed grade of clk_core at 90 MHz (11.111 ns) to the
+80 MHz product. Function, ports, pins, outline, product rules and bench are
+release 1.3's. One layout is built, to the 90 MHz constraints, and each grade
+signs it off with its own configuration: ``signoff/mallet_pie.toml`` at
+80 MHz with the power goals, and ``signoff/mallet_pie_90.toml`` at 90 MHz,
+whose design file runs the bench and the power workload at 11.111 ns.
+
+==========  =========  ========  ==========  ===============  ============
+Grade       clk_core   Setup     Crossing    core_rst_n       Port budgets
+            period     margin    bound       bound
+==========  =========  ========  ==========  ===============  ============
+80 MHz      12.5 ns    0.375 ns  12.5 ns     6.25 ns          as release
+                                                              1.3, in ns
+90 MHz      11.111 ns  0.333 ns  11.111 ns   5.556 ns         the same
+==========  =========  ========  ==========  ===============  ============
+
+The functional constraints are one set, ``constraints/mallet_pie_func.sdc``,
+read after a grade file that sets ``core_period``. Setup uncertainty is 3% of
+the period, the bound on paths between clk_core and hclk is one clk_core
+period and the bound on ``core_rst_n`` half of one. Port budgets stay in
+nanoseconds, since the front end, host link and fabric keep their timing, so
+the west ports keep about 2.7 ns of the 90 MHz period. hclk, the shift mode
+and every other limit are those of release 1.3.
+
+Release 1.3's routed block misses the 90 MHz period by 0.592 ns at ss in 59
+of 21,691 endpoints (runs/signoff_release_1_4.rst, Analysis). Every failing
+path is logic that synthesis had built for 12.5 ns: the windows' phase
+reduction as chains of ``fa_1`` cells, the tracker's subtractions from the
+sync pin registers and the correction lanes' byte products. No path has a
+hold buffer, and no failing class lies between registers whose clocks differ
+by more than the tree's on-chip variation.
+
+Measures
+~~~~~~~~
+
+* Synthesis reads the constraints of the grade that the layout is built to,
+  so that it builds the adders, compares and products for 11.111 ns. It
+  builds none of them wider than the period needs, so the netlist grows by
+  about 900 cells at synthesis, and the 80 MHz grade gets the same faster
+  logic.
+* The die is release 1.3's, fixed in the floorplan. Sized from the new
+  netlist at 45%, it had come out 4.6 um narrower and 2.7 um lower, with
+  every pin moved.
+* hclk has a trunk built by hand, as clk_core has, and is balanced to
+  clk_core's target at least. The tree builder had given it five levels of
+  small buffers, and its port registers came 1.4 ns after clk_core's at ss
+  in release 1.3.
+* A clk_core branch drives at most six hubs and gates, and a gate of several
+  taps drives them through a ``clkbuf_16`` beside it. A leaf that still
+  misses its slew aim at ``clkbuf_16`` is cut in two, and a clock gate that
+  the tree builder left without buffers gets a leaf (Layout measures).
+* Timing repair after placement keeps every buffer, since one removal left an
+  inverter on ``ahb_haddr[6]``.
+
+No register group is clocked apart on purpose, so the mean clk_core arrival
+from which the port budgets count moves only as the tree does. No RTL
+changed, and no port's cycle behaviour.

@@ -200,6 +200,17 @@ Figure                     Meaning
                            write into the half of the line that it closed
 =========================  ==============================================================
 
+Speed grades
+------------
+
+The 90 MHz configuration reads its own design file, whose clk_core period is
+11.111 ns, so the sign-off runs all twelve bench runs at that period, on the
+RTL, on the synthesized and final netlists and for the mutants, and the
+workload that gives its power runs there too. The bench counts its waits in
+clock cycles and takes its period from ``+period_ns``, so it needs no change;
+both configurations' bench checks passed in the release 1.4 run with the same
+figures (6 cycles a pixel, a line latency of 9 cycles, no photon lost).
+
 Correction unit
 ---------------
 
