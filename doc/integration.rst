@@ -6,9 +6,9 @@ sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
 final database and the last sign-off runs of the same layout, one for each
 speed grade of clk_core (80 MHz and 90 MHz), and lists them in
 ``build/handoff/MANIFEST.rst``. None of them is committed. The block is
-release 1.3, a new implementation of release 1.2's function at lower power,
-and the figures below are from the release 1.3 run at commit 37b81b1
-(runs/signoff_release_1_3.rst).
+release 1.4, release 1.3's function on a layout built to a 90 MHz grade of
+clk_core, and the figures below are from the release 1.4 run at commit
+9526fd3 (runs/signoff_release_1_4.rst).
 
 Views
 -----
@@ -227,16 +227,17 @@ Power and IR drop
 -----------------
 
 At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 96.32 mW at the typical corner with extracted
-parasitics: 60.42 mW in the eight SRAMs, 13.18 mW in the clock networks,
-17.91 mW in the registers and the rest in the logic. Each SRAM is counted at
-about 7.55 mW, its typical view's 1.54 to 1.57 mW at the workload (each
-port's clock runs only in the cycles that need it: port 0 in 48 to 51% of
-them, port 1 in 19 to 21%) plus 6.0 mW that the limits add to each SRAM, which is above
-the specification's 6 mW at full activity. The static IR drop at that power
-is 0.729 mV (0.041% of 1.8 V) on the worst rail, with every met5
-supply pin taken as a feed. The chip's own feed points and grid add to this
-drop, and the 2% limit is shared between the block and the chip.
+channels) the block takes 97.07 mW at 80 MHz and 102.93 mW at 90 MHz, at the
+typical corner with extracted parasitics: 60.42 and 61.89 mW in the eight
+SRAMs, 13.75 and 15.32 mW in the clock networks, 17.90 and 20.11 mW in the
+registers and the rest in the logic. At 80 MHz the clock networks miss the
+product's goal of 13.5 mW (README, Open items). Each SRAM is counted at its
+typical view's power at the workload plus 6.0 mW that the limits add to each
+SRAM, which is above the specification's 6 mW at full activity. The static
+IR drop at that power is 0.043% of 1.8 V at 80 MHz and 0.048% at 90 MHz on
+the worst rail, with every met5 supply pin taken as a feed. The chip's own
+feed points and grid add to this drop, and the 2% limit is shared between
+the block and the chip.
 
 Estimates from the typical-only SRAM view
 -----------------------------------------
@@ -245,6 +246,17 @@ The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
 every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
 the IR-drop analysis are estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, ports, pins, pin order, outline and
+supplies; the floorplan holds release 1.3's die, so every pin is where it
+was. It is laid out anew to the 90 MHz grade, so every view is renewed, and
+the hand-off carries the functional constraints of both grades. hclk's tree
+is new and reaches the registers about 1 ns earlier at ss; a parent that
+balances its own hclk registers to the block's takes the new mean arrivals
+above.
 
 Release 1.3
 -----------
@@ -273,10 +285,11 @@ changed wiring, not by any change at the pins.
 Sign-off
 --------
 
-The block is signed off at release 1.3: the sign-off command passed on the
-release run (SIGNOFF PASS, 30 checks, the power goals among them) and again
-with its release bars (``signoff run --release``), the project's rules
-report, clock, scan-shift and four-state checks passed, and no block wire
-lies on a reserved track. Releases 1.0 to 1.2 are rebuilt from their own
-commits (README, Releases). The estimates above (IR drop with ideal feeds,
-the SRAM's typical-only view) stand as stated.
+At release 1.4 the block is signed off at 90 MHz: the sign-off command passed
+on the release run (SIGNOFF PASS, 29 checks). At 80 MHz it passed every check but the clock
+power goal, which stands open with its cause (README, Open items), so release
+1.3 stays the signed-off layout of the 80 MHz product. The project's rules
+report, clock, scan-shift and four-state checks passed on release 1.4, and no
+block wire lies on a reserved track. Releases 1.0 to 1.3 are rebuilt from
+their own commits (README, Releases). The estimates above (IR drop with
+ideal feeds, the SRAM's typical-only view) stand as stated.

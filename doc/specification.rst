@@ -548,5 +548,27 @@ Measures
   inverter on ``ahb_haddr[6]``.
 
 No register group is clocked apart on purpose, so the mean clk_core arrival
-from which the port budgets count moves only as the tree does. No RTL
-changed, and no port's cycle behaviour.
+from which the port budgets count moves only as the tree does: 0.099 ns
+later at ss than in release 1.3, which every clk_core input budget loses and
+every output budget gains (Integration notes, Timing at the boundary). No
+RTL changed, and no port's cycle behaviour.
+
+Release 1.4 is commit 9526fd3. Its run from a clean checkout signed off the
+90 MHz grade (SIGNOFF PASS, 29 checks): setup +0.279 ns and hold +0.067 ns,
+102.93 mW at the workload. At 80 MHz the same layout passed every check but
+the clock power goal, 13.75 mW against 13.5 mW, with setup +1.626 ns and
+97.07 mW in all. clk_core insertion and skew at ss are 3.408 ns and
+0.343 ns, and the clock slew at tt 129.0 ps (runs/signoff_release_1_4.rst).
+
+Not done
+~~~~~~~~
+
+The free clk_core leaves are sized to 0.18 ns as in release 1.3; on the held
+die the tree builder made 426 of them where a trial on the smaller die had
+330, which costs the 0.25 mW that the 80 MHz goal misses by, and sizing them
+to 0.20 ns met it in trial w4 after the release run had started. The latest
+clk_core sink lies on a gate's output or tap net, which the balance does not
+see, so it can still move with changes that do not touch it (Design review,
+V2). The hold repair follows the placement estimates at the clock tree stage
+and left 3,260 buffers, most of them on paths that the routed trees no longer
+need them on.

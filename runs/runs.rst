@@ -233,3 +233,123 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
+   * - release 1.3 build timed at 90 MHz (signoff_release_1_4.rst, Analysis)
+     - 37b81b1
+     - sign-off timing
+     - -0.592
+     - -5.674
+     -
+     - +0.074 (ff)
+     -
+     -
+     - 46.4%
+   * - u1: synthesis at 11.111 ns
+     - 6567e9e
+     - ECO (stopped: inverter on ahb_haddr[6])
+     - +0.188
+     - 0
+     -
+     - +0.065 (ff)
+     - 0
+     -
+     - 46%
+   * - u2: no buffer removal, branch limit
+     - 0274762
+     - GDS
+     - +0.458
+     - 0
+     -
+     - +0.049 (ff)
+     - 0
+     - 0
+     - 46%
+   * - u4: gated leaves at 0.14 ns
+     - 0274762
+     - GDS
+     - +0.520
+     - 0
+     -
+     - +0.074 (ff)
+     - 0
+     - 0
+     - 46%
+   * - u7: leaf split, leaves for bare gates
+     - 71eb0f7
+     - GDS
+     - +0.544
+     - 0
+     -
+     - +0.041 (ff)
+     - 0
+     - 0
+     - 46%
+   * - u8: hclk trunk by hand
+     - 71eb0f7
+     - GDS
+     - +0.658
+     - 0
+     -
+     - +0.080 (ff)
+     - 0
+     - 0
+     - 46%
+   * - u10: buffer beside a gate of several taps (rules report failed)
+     - 9526fd3 (part)
+     - GDS
+     - +0.442
+     - 0
+     -
+     - +0.080 (ff)
+     - 0
+     - 0
+     - 46%
+   * - w1: release 1.3's die held
+     - 7427de0
+     - GDS (insertion 3.572 ns)
+     -
+     -
+     -
+     -
+     - 0
+     - 0
+     - 46%
+   * - w2: w1 with the gate buffers and trunk list
+     - 9526fd3
+     - GDS
+     - +0.279
+     - 0
+     -
+     - +0.067 (ff)
+     - 0
+     - 0
+     - 46%
+   * - release 1.4, clean checkout, 90 MHz (signoff_release_1_4.rst)
+     - 9526fd3
+     - GDS, sign-off, hand-off
+     - +0.279
+     - 0
+     -
+     - +0.067 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - release 1.4, the same layout at 80 MHz (clock power goal missed)
+     - 9526fd3
+     - sign-off, hand-off
+     - +1.626
+     - 0
+     -
+     - +0.067 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - w4: release 1.4 with free leaves at 0.20 ns (80 MHz clock power 13.12 mW)
+     - 9526fd3 and change
+     - GDS
+     - +0.205
+     - 0
+     -
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 46%
