@@ -286,7 +286,8 @@ Sign-off
 --------
 
 At release 1.4 the block is signed off at 90 MHz: the sign-off command passed
-on the release run (SIGNOFF PASS, 29 checks). At 80 MHz it passed every check but the clock
+on the release run (SIGNOFF PASS, 29 checks) and again with its release bars
+(``signoff run --release``, 30 checks). At 80 MHz it passed every check but the clock
 power goal, which stands open with its cause (README, Open items), so release
 1.3 stays the signed-off layout of the 80 MHz product. The project's rules
 report, clock, scan-shift and four-state checks passed on release 1.4, and no

@@ -28,7 +28,8 @@ commit 9526fd3 with an empty build folder, then ``make handoff`` and
   READBACK PASS (80 MHz): worst slack difference 3.9 ps, worst port arc
         difference 9.7 ps
   READBACK PASS (90 MHz): the same
-  signoff run --release, 90 MHz: started on the same build
+  signoff run --release, 90 MHz: SIGNOFF PASS mallet_pie_90: 30 passed
+        (record 20 of 20)
 
 The flow took 7 minutes from synthesis to GDS, the whole ``make signoff``
 104 minutes with both sign-offs (DRC 39 and 44 of them) and the project's
