@@ -219,9 +219,11 @@ These measures of the layout flow follow from sign-off findings and trials:
   two levels, which set the delay that every other branch was padded to.
 * Every clock leaf, whether the tree builder or the flow placed it, is the
   smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` whose slowest pin
-  stays within 0.18 ns at the slow corner on placement parasitics, or within
-  0.15 ns behind a gate, which keeps the clock slew at tt under 140 ps
-  (release 1.3). A ``clkbuf_16`` leaf that still misses its aim by more than
+  stays within 0.20 ns at the slow corner on placement parasitics, or within
+  0.15 ns behind a gate, which keeps the clock slew at tt under 140 ps. Free
+  leaves were sized to 0.18 ns up to release 1.4's first run, whose held die
+  had 426 of them and missed the 80 MHz clock power goal; 0.20 ns gave
+  13.12 mW and 137.3 ps in trial w4. A ``clkbuf_16`` leaf that still misses its aim by more than
   20% is cut in two at the median of its registers, each half with a leaf of
   its own: 16 coefficient registers on 476 um of one leaf's wire gave
   141.7 ps at tt (release 1.4, trial u4).
