@@ -290,9 +290,11 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        (0.66 and 0.58 ns of slew), which the branch limit does not reach.
      - minor
      - A gate of several taps drives them through a ``clkbuf_16`` beside it
-       (3.408 ns and 0.343 ns in the release). The latest sink still lies on
-       gate and tap nets that the balance does not see, so it can still move;
-       stated, with the margin given up, in the run record.
+       (3.408 ns and 0.343 ns in the first release run, 3.361 ns and
+       0.322 ns in the release). The latest sink still lies on gate and tap
+       nets that the balance does not see, so it can still move (the leaf
+       change between the two runs moved it to a drain word); stated, with
+       the margin given up, in the run record. Open.
      - ``make clock-report`` in the release run
    * - V3
      - The clock report of func mode read the shift constraints, because

@@ -8,7 +8,7 @@ speed grade of clk_core (80 MHz and 90 MHz), and lists them in
 ``build/handoff/MANIFEST.rst``. None of them is committed. The block is
 release 1.4, release 1.3's function on a layout built to a 90 MHz grade of
 clk_core, and the figures below are from the release 1.4 run at commit
-9526fd3 (runs/signoff_release_1_4.rst).
+52c826a (runs/signoff_release_1_4.rst).
 
 Views
 -----
@@ -128,10 +128,10 @@ Reserved met4 tracks
 --------------------
 
 Every fourth met4 track, at x = 0.46 + 3.68k um, is kept free of block wire
-for the chip's feedthroughs: 866 tracks. The eight SRAMs stand in four columns
+for the chip's feedthroughs: 865 tracks. The eight SRAMs stand in four columns
 that span y = 97.40 to 780.48 and 1,180.70 to 1,863.78 um and carry their own
 met4, so 452 tracks (113 under each column) cannot carry a feedthrough from
-edge to edge. The other 414 are free from the south edge to the north edge:
+edge to edge. The other 413 are free from the south edge to the north edge:
 
 =====================  ======
 x range (um)           Tracks
@@ -140,12 +140,12 @@ x range (um)           Tracks
 1,016.14 to 1,115.50   28
 1,535.02 to 1,652.78   33
 2,072.30 to 2,167.98   27
-2,587.50 to 3,183.66   163
+2,587.50 to 3,179.98   162
 =====================  ======
 
 The macro columns start at x = 598.11, 1,116.99, 1,654.27 and 2,169.47 um and
 are 416.54 um wide. Between the two macro rows (y = 780.48 to 1,180.70 um)
-and above and below them, all 866 tracks are free of block wire. The rules
+and above and below them, all 865 tracks are free of block wire. The rules
 report on the routed block lists any block wire on a reserved track (none in
 the release run).
 
@@ -168,15 +168,15 @@ scan ports, shift mode     both        20 of 40 ns      20 of 40 ns
 
 The mean arrivals below are those that the sign-off measured on the release
 1.4 layout, which both grades share. No register group is clocked apart on
-purpose, so the clk_core mean moved only with the tree: 0.099 ns later at ss
+purpose, so the clk_core mean moved only with the tree: 0.068 ns later at ss
 than release 1.3's, which every clk_core input budget loses and every output
-budget gains. hclk's trunk is new, and its mean came 0.99 ns earlier at ss.
+budget gains. hclk's trunk is new, and its mean came 1.03 ns earlier at ss.
 
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, mean                3.099     1.734     1.141
-hclk, mean                    3.428     1.882     1.229
+clk_core, mean                3.068     1.719     1.132
+hclk, mean                    3.388     1.858     1.215
 ============================  ========  ========  ========
 
 The worst port slacks, from an OpenSTA session on the release layout with the
@@ -186,13 +186,13 @@ sign-off's parasitics and each grade's functional constraints:
 Ports                  80 MHz setup,    90 MHz setup,    hold, ff
                        ss (ns)          ss (ns)          (ns)
 =====================  ===============  ===============  ===============
-``fe_`` inputs         1.968            0.620            0.152
-``fe_`` outputs        2.023            0.675            0.269
-``beam_`` inputs       4.622            3.274            0.338
-``img_ready``          2.781            1.434            0.179
-``img_`` outputs       4.306            2.959            0.432
-``ahb_`` inputs        2.128            2.128            0.135
-``ahb_`` outputs       2.155            2.155            0.434
+``fe_`` inputs         1.783            0.436            0.140
+``fe_`` outputs        1.701            0.353            0.186
+``beam_`` inputs       4.573            3.226            0.376
+``img_ready``          2.668            1.320            0.168
+``img_`` outputs       4.197            2.850            0.357
+``ahb_`` inputs        2.141            2.141            0.129
+``ahb_`` outputs       2.218            2.218            0.352
 =====================  ===============  ===============  ===============
 
 Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Insertion and skew
@@ -204,8 +204,8 @@ pin they reach (product rule 1). A trunk net is every clock net with a clock
 buffer below it, through buffers, inverters and clock gates. The trunk wires
 have the layers' default width and spacing (0.30 um on met3 and met4), as
 every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
-buffers. The routed block has 758 trunk nets with 74.9 mm of wire on met3 and
-59.2 mm on met4.
+buffers. The routed block has 776 trunk nets with 82.3 mm of wire on met3 and
+60.0 mm on met4.
 
 The two clocks are asynchronous in functional mode; every crossing goes
 through a synchronizer or is held by a handshake (Specification, Clocks,
@@ -227,11 +227,11 @@ Power and IR drop
 -----------------
 
 At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 97.07 mW at 80 MHz and 102.93 mW at 90 MHz, at the
+channels) the block takes 96.34 mW at 80 MHz and 102.11 mW at 90 MHz, at the
 typical corner with extracted parasitics: 60.42 and 61.89 mW in the eight
-SRAMs, 13.75 and 15.32 mW in the clock networks, 17.90 and 20.11 mW in the
-registers and the rest in the logic. At 80 MHz the clock networks miss the
-product's goal of 13.5 mW (README, Open items). Each SRAM is counted at its
+SRAMs, 13.12 and 14.62 mW in the clock networks, 17.89 and 20.10 mW in the
+registers and the rest in the logic. Both power goals of the 80 MHz product
+(125 mW in all, 13.5 mW in the clock networks) are met. Each SRAM is counted at its
 typical view's power at the workload plus 6.0 mW that the limits add to each
 SRAM, which is above the specification's 6 mW at full activity. The static
 IR drop at that power is 0.043% of 1.8 V at 80 MHz and 0.048% at 90 MHz on
@@ -285,12 +285,12 @@ changed wiring, not by any change at the pins.
 Sign-off
 --------
 
-At release 1.4 the block is signed off at 90 MHz: the sign-off command passed
-on the release run (SIGNOFF PASS, 29 checks) and again with its release bars
-(``signoff run --release``, 30 checks). At 80 MHz it passed every check but the clock
-power goal, which stands open with its cause (README, Open items), so release
-1.3 stays the signed-off layout of the 80 MHz product. The project's rules
-report, clock, scan-shift and four-state checks passed on release 1.4, and no
-block wire lies on a reserved track. Releases 1.0 to 1.3 are rebuilt from
-their own commits (README, Releases). The estimates above (IR drop with
-ideal feeds, the SRAM's typical-only view) stand as stated.
+At release 1.4 the block is signed off at both grades: the sign-off command
+passed on the release run for the 80 MHz product with its power goals
+(SIGNOFF PASS, 30 checks) and for the 90 MHz grade (SIGNOFF PASS, 29
+checks), and again with the release bars for each (``signoff run
+--release``). The project's rules report, clock, scan-shift and four-state
+checks passed on release 1.4, and no block wire lies on a reserved track.
+Releases 1.0 to 1.3 are rebuilt from their own commits (README, Releases).
+The estimates above (IR drop with ideal feeds, the SRAM's typical-only view)
+stand as stated.

@@ -548,29 +548,34 @@ Measures
   the tree builder left without buffers gets a leaf (Layout measures).
 * Timing repair after placement keeps every buffer, since one removal left an
   inverter on ``ahb_haddr[6]``.
+* The free clk_core leaves are sized to 0.20 ns in place of 0.18 ns. On the
+  held die the tree builder made 426 of them below the column taps, where a
+  trial on the smaller die had 330, and the first release run missed the
+  80 MHz clock power goal by 0.25 mW.
 
 No register group is clocked apart on purpose, so the mean clk_core arrival
-from which the port budgets count moves only as the tree does: 0.099 ns
+from which the port budgets count moves only as the tree does: 0.068 ns
 later at ss than in release 1.3, which every clk_core input budget loses and
 every output budget gains (Integration notes, Timing at the boundary). No
 RTL changed, and no port's cycle behaviour.
 
-Release 1.4 is commit 9526fd3. Its run from a clean checkout signed off the
-90 MHz grade (SIGNOFF PASS, 29 checks): setup +0.279 ns and hold +0.067 ns,
-102.93 mW at the workload. At 80 MHz the same layout passed every check but
-the clock power goal, 13.75 mW against 13.5 mW, with setup +1.626 ns and
-97.07 mW in all. clk_core insertion and skew at ss are 3.408 ns and
-0.343 ns, and the clock slew at tt 129.0 ps (runs/signoff_release_1_4.rst).
+Release 1.4 is commit 52c826a. Its run from a clean checkout signed off
+both grades: the 80 MHz product with its power goals (SIGNOFF PASS, 30
+checks; 96.34 mW at the workload, 13.12 mW of it in the clock networks,
+setup +1.552 ns) and the 90 MHz grade (SIGNOFF PASS, 29 checks; setup
++0.205 ns, 102.11 mW). Hold is +0.076 ns at ff, clk_core insertion and skew
+at ss are 3.361 ns and 0.322 ns, and the clock slew at tt 137.3 ps
+(runs/signoff_release_1_4.rst). A first release run of commit 9526fd3, with
+the free leaves at 0.18 ns, had signed off the 90 MHz grade and missed the
+80 MHz clock power goal at 13.75 mW.
 
 Not done
 ~~~~~~~~
 
-The free clk_core leaves are sized to 0.18 ns as in release 1.3; on the held
-die the tree builder made 426 of them where a trial on the smaller die had
-330, which costs the 0.25 mW that the 80 MHz goal misses by, and sizing them
-to 0.20 ns met it in trial w4 after the release run had started. The latest
-clk_core sink lies on a gate's output or tap net, which the balance does not
-see, so it can still move with changes that do not touch it (Design review,
-V2). The hold repair follows the placement estimates at the clock tree stage
-and left 3,260 buffers, most of them on paths that the routed trees no longer
-need them on.
+The latest clk_core sink lies on a gate's output or tap net, which the
+balance does not see, so it can still move with changes that do not touch
+it (Design review, V2): the change to the free leaves moved it from a
+coefficient register to a drain word. The hold repair follows the placement
+estimates at the clock tree stage and left 3,178 buffers, most of them on
+paths that the routed trees no longer need them on. The larger free leaves
+leave 2.7 ps of the clock slew goal.

@@ -323,7 +323,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - release 1.4, clean checkout, 90 MHz (signoff_release_1_4.rst)
+   * - release 1.4, first run, clean checkout, 90 MHz (signoff_release_1_4.rst)
      - 9526fd3
      - GDS, sign-off, hand-off
      - +0.279
@@ -333,7 +333,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
-   * - release 1.4, the same layout at 80 MHz (clock power goal missed)
+   * - release 1.4, first run, the same layout at 80 MHz (clock power goal missed)
      - 9526fd3
      - sign-off, hand-off
      - +1.626
@@ -353,3 +353,23 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
+   * - release 1.4, clean checkout, 80 MHz with the power goals (signoff_release_1_4.rst)
+     - 52c826a
+     - GDS, sign-off, hand-off
+     - +1.552
+     - 0
+     -
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - release 1.4, the same layout at 90 MHz
+     - 52c826a
+     - sign-off, hand-off
+     - +0.205
+     - 0
+     -
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 46.4%

@@ -7,13 +7,47 @@ grades (Specification, Release 1.4). The locked limits of the grade are those
 of the block with clk_core at 11.111 ns, setup uncertainty 0.333 ns and
 without the two power goals, which stay with the 80 MHz configuration.
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
-commit 9526fd3 with an empty build folder, then ``make handoff`` and
-``signoff run --release`` on the same build::
+Release 1.4 is commit 52c826a. ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` ran in a fresh clone of it with an empty build
+folder, then ``make handoff`` and ``signoff run --release`` for each
+configuration on the same build::
+
+  signoff/mallet_pie.toml (80 MHz, with the power goals)
+  SIGNOFF PASS mallet_pie: 30 passed; not applicable: frozen, rebuilt,
+        levels, record
+  figures: power_mw=96.343 period_ns=12.5 setup_slack_ns=1.552
+        hold_slack_ns=0.075654 (clock_power_mw=13.123)
 
   signoff/mallet_pie_90.toml (90 MHz)
   SIGNOFF PASS mallet_pie_90: 29 passed; not applicable: frozen, rebuilt,
         levels, faults, record
+  figures: power_mw=102.11 period_ns=11.111 setup_slack_ns=0.20464
+        hold_slack_ns=0.075654 (clock_power_mw=14.618)
+
+  checks passed: rules-report clock-report scan-shift xcheck
+  READBACK PASS (80 MHz): worst slack difference 3.5 ps, worst port arc
+        difference 9.2 ps
+  READBACK PASS (90 MHz): the same
+  signoff run --release, 80 MHz: SIGNOFF PASS mallet_pie: 31 passed
+        (record 20 of 20, faults 4 of 4)
+  signoff run --release, 90 MHz: SIGNOFF PASS mallet_pie_90: 30 passed
+        (record 20 of 20)
+
+The whole ``make signoff`` took 108 minutes with both sign-offs (the flow
+from synthesis to GDS 7.5 of them) and the project's checks, ``make
+handoff`` 2.9 minutes, and ``signoff run --release`` 43.5 minutes at 80 MHz
+and 36.5 at 90 MHz. The release build's final DEF is that of trial w4, byte
+for byte, and its placement that of the first release run.
+
+First release run
+~~~~~~~~~~~~~~~~~
+
+The first release run, of commit 9526fd3 with free clk_core leaves sized to
+0.18 ns, signed off the 90 MHz grade and missed one goal of the 80 MHz
+product::
+
+  signoff/mallet_pie_90.toml (90 MHz)
+  SIGNOFF PASS mallet_pie_90: 29 passed
   figures: period_ns=11.111 setup_slack_ns=0.27855 hold_slack_ns=0.066605
         power_mw=102.93 clock_slew_ps=128.98
 
@@ -24,31 +58,18 @@ commit 9526fd3 with an empty build folder, then ``make handoff`` and
   figures: power_mw=97.069 period_ns=12.5 setup_slack_ns=1.6259
         hold_slack_ns=0.066605
 
-  checks passed: rules-report clock-report scan-shift xcheck
-  READBACK PASS (80 MHz): worst slack difference 3.9 ps, worst port arc
-        difference 9.7 ps
-  READBACK PASS (90 MHz): the same
-  signoff run --release, 90 MHz: SIGNOFF PASS mallet_pie_90: 30 passed
-        (record 20 of 20)
+  READBACK PASS at both grades (3.9 ps, 9.7 ps); signoff run --release,
+        90 MHz: SIGNOFF PASS, 30 passed (record 20 of 20, 46.9 minutes)
 
-The flow took 7 minutes from synthesis to GDS, the whole ``make signoff``
-104 minutes with both sign-offs (DRC 39 and 44 of them) and the project's
-checks, and ``make handoff`` 3.4 minutes. ``signoff run --release`` of the
-80 MHz configuration was stopped after a minute, since its goal fails and
-the release bars allow nothing open. The release build's final DEF is that
-of trial w2, byte for byte.
-
-The 80 MHz configuration misses one goal, the clock power at the workload,
-by 0.25 mW, and the goal now stands in signoff/pending. Its cause, from
-``make power-analysis`` on this run against trial u8: the column taps'
-leaves, which the tree builder makes, number 426 against 330 (7.33 against
-6.78 mW), and hclk's trunk by hand draws 0.57 mW where the tree builder's
-small buffers drew less (u7 to u8: +0.23 mW). Trial w4, this release with
-free leaves sized to 0.20 ns in place of 0.18 ns, measured 13.12 mW of clock
-power at 80 MHz, a clock slew of 137.3 ps at tt, clk_core insertion 3.361 ns
-and skew 0.322 ns at ss, setup +0.205 ns at 90 MHz and hold +0.076 ns, with
-the rules report clean. It was measured after the release run had started,
-and it is the next release's first change.
+That run took 104 minutes for ``make signoff`` (the flow 7, DRC 39 and 44 of
+them). Its final DEF was that of trial w2, byte for byte. The cause of the
+miss, from ``make power-analysis`` on it against trial u8: the column taps'
+leaves, which the tree builder makes, numbered 426 against 330 (7.33 against
+6.78 mW) on the held die, and hclk's trunk by hand drew 0.57 mW where the
+tree builder's small buffers drew less (u7 to u8: +0.23 mW). Trial w4 sized
+the free leaves to 0.20 ns in place of 0.18 ns (flow/layout.mk,
+``CLOCK_LEAF_SLEW``), which took clock power at 80 MHz to 13.12 mW; the
+release commit is the first run's with that change alone.
 
 Analysis
 --------
@@ -145,7 +166,7 @@ Trial   Change                                    Result
 u1      synthesis at 11.111 ns (38,073 cells,     the ECO stopped: repair at the clock tree stage had removed the
         against 37,179)                           input buffer of ``ahb_haddr[6]`` and left an inverter on the pin.
                                                   Sign-off slack on the ECO's DEF: setup +0.188 ns, hold +0.065 ns
-u2      no buffer removal in repair after          setup +0.458 ns at 90 MHz and +1.806 ns at 80 MHz, hold +0.049 ns;
+u2      no buffer removal in repair after         setup +0.458 ns at 90 MHz and +1.806 ns at 80 MHz, hold +0.049 ns;
         placement; a clk_core branch drives at    80 MHz power 96.15 mW, clock 12.96 mW; clk_core insertion 3.430 ns
         most six hubs and gates                   at ss (latest ``u_drain.word_gen[3]``); clock slew at tt 141.6 ps
                                                   at a coefficient gate's leaf; 1,676 hold buffers
@@ -183,8 +204,13 @@ w1      u8 with release 1.3's die held by the     die and all 312 pins equal to 
                                                   the limit (latest ``u_config.channel_gen[0].coef_q[74]``)
 w2      w1 with u10's buffer beside a gate of     insertion 3.408 ns and skew 0.343 ns at ss, clock slew 129.0 ps,
         several taps, and the flow's trunk list   setup +0.279 ns at 90 MHz, hold +0.067 ns; rules report and
-        taking a net into a gate that drives      floorplan checks passed. The release build's final DEF is this
-        buffers                                   trial's, byte for byte
+        taking a net into a gate that drives      floorplan checks passed. The first release run's final DEF is
+        buffers                                   this trial's, byte for byte
+w4      w2 (the first release run) with free      80 MHz power 96.34 mW, clock 13.12 mW (w2 13.75); clock slew
+        clk_core leaves sized to 0.20 ns in       137.3 ps; insertion 3.361 ns and skew 0.322 ns at ss; setup
+        place of 0.18 ns                          +0.205 ns at 90 MHz and +1.552 ns at 80 MHz, hold +0.076 ns;
+                                                  rules report clean. The release build's final DEF is this
+                                                  trial's, byte for byte
 ======  ========================================  =====================================================================
 
 The branch limit took the latest branch at placement from 3.368 ns (u1) to
@@ -194,90 +220,114 @@ tap nets, which the balance does not see, and it moved between 3.403 and
 of several taps took 0.07 to 0.16 ns off the coefficient gates' branches
 (u10, w2), which now set the latest sink. The trials before w1 are not
 comparable with the release in their clock figures, since their die differed.
+Larger free leaves (w4) gave back 0.63 mW of clock power for 8.3 ps of clock
+slew and 0.074 ns of setup slack at 90 MHz; the latest sink came 0.047 ns
+earlier.
 
 Before and after
 ----------------
 
 Release 1.3's figures are from its release run at 37b81b1 and from the
-analysis run of its build against the 90 MHz limits; release 1.4's are from
-this run. Power is at the workload, at the typical corner, with the SRAMs'
-``macro_mw`` included. Clock figures of clk_core are the project's clock
-report; hclk's are the sign-off's mean arrival at its port registers.
+analysis run of its build against the 90 MHz limits; the first release run's
+are from the run at 9526fd3 and release 1.4's from the run at 52c826a. Power
+is at the workload, at the typical corner, with the SRAMs' ``macro_mw``
+included. Clock figures of clk_core are the project's clock report; hclk's
+are the sign-off's mean arrival at its port registers.
 
-=====================================  ===============================  ===============================
-Figure                                 Release 1.3                      Release 1.4
-=====================================  ===============================  ===============================
-setup WNS, TNS at 11.111 ns (ss)       -0.592 ns, -5.674 ns             +0.279 ns, 0
-setup WNS at 12.5 ns (ss)              +0.756 ns                        +1.626 ns
-failing endpoints at 11.111 ns         59 (windows 14, tracker 17,      0
-                                       lanes 22, slot sums 4, pattern
-                                       index to west outputs 2)
-hold, worst (ff)                       +0.074 ns                        +0.067 ns
-hold buffers                           1,261                            3,260
-clk_core insertion / skew, ss          3.301 / 0.307 ns                 3.408 / 0.343 ns
-clk_core insertion / skew, tt          1.847 / 0.189 ns                 1.911 / 0.202 ns
-clk_core insertion / skew, ff          1.229 / 0.157 ns                 1.253 / 0.131 ns
-hclk mean arrival at port registers,   4.416 / 2.412 / 1.566 ns         3.428 / 1.882 / 1.229 ns
-ss / tt / ff
-clock slew at tt, worst pin            139.3 ps                         129.0 ps
-cells (sign-off count), synthesis      37,137, 37,179                   38,031, 38,065
-utilization, final                     46.4%                            46.4%
-die                                    3,181.36 x 1,988.32 um           the same, every pin in place
-power at 80 MHz, all and clock         96.32 mW, 13.18 mW               97.07 mW, 13.75 mW
-power at 90 MHz, all and clock         not run                          102.93 mW, 15.32 mW
-router and sign-off DRC                0 and 0                          0 and 0
-=====================================  ===============================  ===============================
+=====================================  =======================  =======================  =======================
+Figure                                 Release 1.3              First run (9526fd3)      Release 1.4 (52c826a)
+=====================================  =======================  =======================  =======================
+setup WNS, TNS at 11.111 ns (ss)       -0.592 ns, -5.674 ns     +0.279 ns, 0             +0.205 ns, 0
+setup WNS at 12.5 ns (ss)              +0.756 ns                +1.626 ns                +1.552 ns
+failing endpoints at 11.111 ns         59 (windows 14,          0                        0
+                                       tracker 17, lanes 22,
+                                       slot sums 4, pattern
+                                       index to west outputs
+                                       2)
+endpoints within 0.6 ns at 11.111 ns   not counted              12                       93
+hold, worst (ff)                       +0.074 ns                +0.067 ns                +0.076 ns
+hold buffers                           1,261                    3,260                    3,178
+clk_core insertion / skew, ss          3.301 / 0.307 ns         3.408 / 0.343 ns         3.361 / 0.322 ns
+clk_core insertion / skew, tt          1.847 / 0.189 ns         1.911 / 0.202 ns         1.913 / 0.220 ns
+clk_core insertion / skew, ff          1.229 / 0.157 ns         1.253 / 0.131 ns         1.270 / 0.162 ns
+hclk mean arrival at port registers,   4.416 / 2.412 /          3.428 / 1.882 /          3.388 / 1.858 /
+ss / tt / ff                           1.566 ns                 1.229 ns                 1.215 ns
+clock slew at tt, worst pin            139.3 ps                 129.0 ps                 137.3 ps
+cells (sign-off count), synthesis      37,137, 37,179           38,031, 38,065           38,031, 38,065
+utilization, final                     46.4%                    46.4%                    46.4%
+die                                    3,181.36 x 1,988.32 um   the same, every pin      the same, every pin
+                                                                in place                 in place
+power at 80 MHz, all and clock         96.32 mW, 13.18 mW       97.07 mW, 13.75 mW       96.34 mW, 13.12 mW
+power at 90 MHz, all and clock         not run                  102.93 mW, 15.32 mW      102.11 mW, 14.62 mW
+static IR drop, 80 and 90 MHz          0.034%, not run          0.043%, 0.048%           0.043%, 0.048%
+router and sign-off DRC                0 and 0                  0 and 0                  0 and 0
+=====================================  =======================  =======================  =======================
 
 Release 1.4
 -----------
 
-At 90 MHz the worst paths are the west output class that the analysis
-expected to stay: ``u_lines.pattern_index`` to ``u_tracker.fe_laser_trig``
-over 920 um of wire, 23 cells, at +0.279 ns. Only 12 endpoints lie within
-0.6 ns of the period (``make timing-classes``), against 59 failing before:
+At 90 MHz the worst path is a slot sum: ``u_xtalk.tag_step[11]`` to
+``u_xtalk.slot_top_q[42]``, 18 cells over 59 um of wire, at +0.205 ns. Read
+from the sign-off's database and parasitics at ss beside the first run's,
+the path and its clocks are the same within 0.03 ns (launch 3.267 against
+3.295 ns at the leaf, capture 3.987 against 4.034 ns a period later), but the
+first run's repair had upsized three of its five ripple-carry cells to
+``fa_2`` (0.78 against 0.93 ns each) and its inverters, which this run's
+repair, on its own estimates, left at ``fa_1``: 0.65 ns more data delay. 93
+endpoints lie within 0.6 ns of the period (``make timing-classes``), against
+12 in the first run; none fails:
 
 ==============================================  ========  ========  =====  ========
 Class at 90 MHz, ss                             Ends      Worst ns  Cells  Distance
 ==============================================  ========  ========  =====  ========
-``pattern_index`` to ``fe_laser_trig``          3         +0.279    23     920 um
-``u_xtalk.step`` to a lane's ``coef_q``         1         +0.393    17     388 um
-byte product to ``high_sum_q``                  2         +0.394    16     137 um
-``tag_step`` to ``slot_top_q``                  3         +0.453    19     475 um
-``coef_q`` to ``low_high_q``                    1         +0.465    22     85 um
-``window_q`` to ``no_window``                   1         +0.477    18     398 um
-``pattern_index`` to ``fe_det_gate``            1         +0.597    20     910 um
+``tag_step`` to ``slot_top_q``                  10        +0.205    18     59 um
+``coef_q`` to ``low_high_q``                    11        +0.283    23     230 um
+``u_xtalk.step`` to a lane's ``coef_q``         2         +0.294    17     388 um
+``coef_q`` to ``low_low_q``                     9         +0.346    27     115 um
+a lane's ``product`` to ``slot_top_q``          1         +0.346    15     774 um
+``coef_q`` to ``high_low_q``                    18        +0.351    22     163 um
+``coef_q`` to ``high_high_q``                   10        +0.378    22     324 um
+``count_q`` to the lanes' byte products         9         +0.397    21     50 um
+``pattern_index`` to ``fe_laser_trig``          2         +0.411    23     920 um
+the windows' ``delay`` to ``phase_far``         2         +0.414    23     113 um
+``fe_photon_valid``, ``fe_sync_*`` and          15        +0.435    1
+``fe_photon_time`` to their port registers
+``window_q`` to ``no_window``                   3         +0.441    20     393 um
+``pattern_index`` to ``fe_det_gate``            1         +0.591    24     916 um
 ==============================================  ========  ========  =====  ========
 
-At 80 MHz the same layout keeps +1.626 ns at ss. The windows' phase
-reduction, 10.7 ns at ss in release 1.3, no longer appears within 0.6 ns of
-either period.
+At 80 MHz the same layout keeps +1.552 ns at ss. The windows' phase
+reduction, 10.7 ns at ss in release 1.3, stays 0.414 ns inside the 90 MHz
+period.
 
-The hold repair left 3,260 buffers in 2,478 chains, most of them single
-``clkbuf_1`` or ``dlygate4sd3`` cells:
+The hold repair left 3,178 buffers in 2,426 chains (the first run 3,260 in
+2,478), 2,049 of the chains a single cell and 2,152 of the cells
+``clkbuf_1``:
 
 =================================  ========  ====================================================
 Units                              Buffers   Cause
 =================================  ========  ====================================================
-``u_ahb`` to ``u_config``          1,053     the settings words into the active settings, which
+``u_ahb`` to ``u_config``          843       the settings words into the active settings, which
                                              the shift mode times between the trees as test
-                                             capture does. hclk now arrives with clk_core's
-                                             coefficient gates (1.144 against 1.188 ns at ff on
-                                             one bit), so the repair at the clock tree stage,
-                                             on placement parasitics, gave most bits one buffer;
-                                             routed, such a bit keeps 0.236 ns of hold slack
-``u_xtalk`` to ``u_stream``        522       results into the stream entries, two gated groups
-``u_status`` to ``u_status``,      about     counters into the snapshot and the snapshot words
-``u_ahb``                          640       into the hclk copies
-other units                        about     short paths between gated groups
-                                   1,050
+                                             capture does. hclk arrives with clk_core's
+                                             coefficient gates (in the first run 1.144 against
+                                             1.188 ns at ff on one bit), so the repair at the
+                                             clock tree stage, on placement parasitics, gave
+                                             most bits one buffer; routed, such a bit kept
+                                             0.236 ns of hold slack in the first run
+``u_xtalk`` to ``u_stream``        527       results into the stream entries, two gated groups
+``u_status`` to ``u_status``,      640       counters into the snapshot and the snapshot words
+``u_ahb``                                    into the hclk copies
+other units                        about     short paths between gated groups, and 116 on
+                                   1,170     words that reach both ``u_ahb`` and ``u_config``
 =================================  ========  ====================================================
 
 The hand-built hclk trunk moved the tree that the hclk side of each
-crossing sees, so the snapshot class fell from 524 to 259 buffers while the
-settings class, which had none, took 1,053. The count rose by 2,000 in all against
-release 1.3; the cells are small, and their share of the power is in the
-table above. A hold repair that follows the trees, not the placement
-estimates, is left to the next layout change.
+crossing sees, so the snapshot class fell from 524 buffers in release 1.3
+to 259 here while the settings class, which had none, took 843. The count
+rose by about 1,900 in all against release 1.3; the cells are small, and
+their share of the power is in the table above. A hold repair that follows
+the trees, not the placement estimates, is left to the next layout change.
 
 What failed or went unchecked
 -----------------------------
@@ -285,14 +335,21 @@ What failed or went unchecked
 * Trials u1 to u10 floorplanned the new netlist at 45% and came out
   4.6 x 2.7 um smaller than release 1.3, with every pin moved. Their timing
   and clock figures guided the measures, but the release's clock figures are
-  from the held die (w1, w2).
+  from the held die (w1, w2, w4).
 * The latest clk_core sink still moves with changes that do not touch it
-  (3.403 to 3.572 ns over the trials), since it lies on the gates' output
-  and tap nets, which the balance does not see. The release keeps 0.092 ns
-  under 3.5 ns; the requirement that it no longer move is not met.
-* The hold buffers rose from 1,261 to 3,260 (above); the shift mode times
+  (3.361 to 3.572 ns over the trials), since it lies on the gates' output
+  and tap nets, which the balance does not see: in the first run it was a
+  coefficient register (3.408 ns), in release 1.4 it is
+  ``u_drain.out_words[252]`` (3.361 ns) after a change to the free leaves
+  alone. The release keeps 0.139 ns under 3.5 ns; the requirement that it
+  no longer move is not met.
+* The hold buffers rose from 1,261 to 3,178 (above); the shift mode times
   every functional path between the two trees, with no capture mode of its
   own.
+* The larger free leaves cost 8.3 ps of clock slew at tt (137.3 ps against
+  the 140 ps goal: 2.7 ps of margin) and left the repair with less to do on
+  the slot sums, whose worst path fell from +0.453 to +0.205 ns at 90 MHz;
+  93 endpoints lie within 0.6 ns of the 90 MHz period.
 * ``make timing-classes`` reads the worst path of each endpoint only, so a
   class whose second path is near critical shows once.
 * The port slacks in the integration notes come from an OpenSTA session of
