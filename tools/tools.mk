@@ -58,5 +58,8 @@ export HANDOFF_VIEW_TCL := tools/handoff_view.tcl
 # router hook: holds the clock trunks to met3 and met4
 export PRE_GLOBAL_ROUTE_TCL := tools/route_hooks.tcl
 
+# router hook: hold repair of the ends under the margin only
+export HOLD_REPAIR_TCL := tools/repair_hooks.tcl
+
 # four-state simulation of a file list: $(call SIM_FOUR_STATE,FILE_LIST,TOP,SEED)
 SIM_FOUR_STATE = $(SIM) sim -nospecify -f $(1) --top $(2) --seed $(3)
