@@ -34,7 +34,7 @@ include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
 
-.PHONY: all lint bench synth place views ci signoff power-analysis timing-classes clean
+.PHONY: all lint bench synth place views ci signoff power-analysis timing-classes hold-buffers clean
 
 all: place
 
@@ -101,6 +101,32 @@ timing-classes: $(call GRADE_SDC,$(CLASS_GRADE))
 	HOLD_ODB=$(CLASS_RUN)/layout/final.odb HOLD_REPORT=$(CLASS_OUT)/hold_buffers.txt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(CLASS_OUT)/hold_chains.txt 2>&1
 	head -12 $(CLASS_OUT)/hold_buffers.txt
+
+# hold buffers of a sign-off run chain by chain: each chain's path slack
+# with and without it on sign-off's parasitics, at ff and ss in both modes
+# at both grades (hold), and at ss at 90 MHz (setup through the chains);
+# the summary counts the chains needed at the layout's hold margin
+HOLD_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+HOLD_OUT ?= $(BUILD)/checks/hold_buffers
+HOLD_TIMING = HOLD_ODB=$(HOLD_RUN)/layout/final.odb HOLD_REPORT=$(HOLD_OUT)/classes.txt \
+  HOLD_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" HOLD_SPEF=$(HOLD_RUN)/parasitics/$(1).spef \
+  HOLD_SDC="$(2)" HOLD_DELAY=$(3) HOLD_CHAINS=$(HOLD_OUT)/$(4).tsv \
+  openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(HOLD_OUT)/$(4).log 2>&1 \
+  || { tail -5 $(HOLD_OUT)/$(4).log; exit 1; }
+
+hold-buffers: $(call GRADE_SDC,80) $(call GRADE_SDC,90)
+	mkdir -p $(HOLD_OUT)
+	$(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,80),min,ff_func80) & \
+	$(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,90),min,ff_func90) & \
+	$(call HOLD_TIMING,ff_n40C_1v95,$(SHIFT_SDC_FILE),min,ff_shift) & \
+	$(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,80),min,ss_func80) & \
+	$(call HOLD_TIMING,ss_100C_1v60,$(SHIFT_SDC_FILE),min,ss_shift) & \
+	$(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,90),max,ss_func90_setup) & \
+	status=0; for job in 1 2 3 4 5 6; do wait -n || status=1; done; exit $$status
+	python3 scripts/hold_summary.py ff_func80=$(HOLD_OUT)/ff_func80.tsv ff_func90=$(HOLD_OUT)/ff_func90.tsv \
+	  ff_shift=$(HOLD_OUT)/ff_shift.tsv ss_func80=$(HOLD_OUT)/ss_func80.tsv ss_shift=$(HOLD_OUT)/ss_shift.tsv \
+	  --setup $(HOLD_OUT)/ss_func90_setup.tsv --margin $(HOLD_MARGIN) > $(HOLD_OUT)/summary.txt
+	head -12 $(HOLD_OUT)/summary.txt
 
 clean:
 	rm -rf $(BUILD)/*

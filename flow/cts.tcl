@@ -770,11 +770,13 @@ read_shift_mode
 estimate_parasitics -placement
 write_timing_report $::env(RESULTS_DIR)/timing_tree.rpt "after the clock tree, before repair, placement parasitics"
 
-# repair at both corners in both modes
+# setup repair at both corners in both modes
 # Removing buffers can take a port's own buffer and leave an inverter at the
 # pin (ahb_haddr[6] at 90 MHz), so none are removed after placement either.
+# Hold is repaired on global routes and on the routed wires, which are what
+# sign-off judges: on placement estimates the repair padded ends that the
+# routed wires leave with room (release 1.4: a settings bit kept 0.236 ns).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # scan_en and test_mode trees again
 # Both modes hold these ports by case analysis, so repair leaves their nets

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] constants.tcl]
 source [file join [file dirname [info script]] macro_pins.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 
 # corners
 define_corners slow fast
@@ -128,6 +129,59 @@ set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 load_parasitics
 write_timing_report $::env(RESULTS_DIR)/timing_before.rpt "routed design before the ECO, extracted parasitics"
 
+# hold buffers that the routed wires show are not needed
+# Each chain is timed through each of its ends in every scene, both modes at
+# both corners. Where every path through it keeps the margin less the
+# chain's own delay, the chain is taken out and its driver's net is routed
+# again in the first round. A chain that a port drives or reads stays, so
+# that every port keeps its own buffer. The later rounds time the result on
+# new wires and repair the ends that fall under the margin.
+proc trim_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set removed {}
+  set drivers {}
+  set kept_chains 0
+  set kept_buffers 0
+  set chains [hold_chains]
+  foreach chain $chains {
+    set least ""
+    if {![dict get $chain port]} {
+      foreach tail [dict get $chain tails] {
+        foreach scene $scenes {
+          set timing [chain_end_timing [dict get $chain head] $tail $scene]
+          if {$timing eq ""} continue
+          lassign $timing slack delay
+          set without [expr {$slack - $delay}]
+          if {$least eq "" || $without < $least} {
+            set least $without
+          }
+        }
+      }
+    }
+    if {[dict get $chain port] || ($least ne "" && $least < $margin)} {
+      incr kept_chains
+      incr kept_buffers [llength [dict get $chain buffers]]
+      continue
+    }
+    lappend removed {*}[lmap inst [dict get $chain buffers] { $inst getName }]
+    lappend drivers [dict get $chain driver]
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  set nets {}
+  foreach driver $drivers {
+    set inst [$block findInst [file dirname $driver]]
+    set net [[$inst findITerm [file tail $driver]] getNet]
+    lappend nets [$net getName]
+  }
+  puts [format "hold buffers: %d of %d chains taken out (%d buffers), %d chains (%d buffers) kept, margin %.3f ns" \
+    [llength $drivers] [llength $chains] [llength $removed] $kept_chains $kept_buffers $margin]
+  return [lsort -unique $nets]
+}
+set trimmed_nets [trim_hold_buffers $::env(HOLD_MARGIN)]
+
 # nets named in an antenna report
 proc antenna_nets {path} {
   set names {}
@@ -148,7 +202,12 @@ proc antenna_nets {path} {
 set targets [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup_short [expr {[worst_slack max] < $::env(SETUP_SLACK_MARGIN)}]
-  set hold_short [expr {[worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
+  set hold_short [expr {[worst_slack min] < $::env(HOLD_MARGIN)}]
+  # the nets of the chains taken out have lost their wires' parasitics, so
+  # hold is repaired from the second round on, on new wires
+  if {$round == 1 && [llength $trimmed_nets] > 0} {
+    set hold_short 0
+  }
   lift_test_ports
   set rules_broken [expr {[design_rule_violations] > 0}]
   hold_test_ports
@@ -176,6 +235,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
     lappend ::clock_trunk_nets $net
   }
+  if {$round == 1} {
+    lappend touched {*}$trimmed_nets
+  }
   puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
   if {$round > 1 && [llength $delays] == 0 && [llength $touched] == 0 && !$setup_short && !$hold_short && !$rules_broken && $antennas == 0} {
     global_route -end_incremental
@@ -197,7 +259,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
   }
   if {$hold_short} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_hold $::env(HOLD_MARGIN)
   }
 
   # Unchanged cells are locked while the new and resized ones are

@@ -71,10 +71,14 @@ export CLOCK_SKEW_AIM := 0.50
 export CLOCK_INSERTION_OFFSET := 0.10
 export CLOCK_SKEW_OFFSET := 0.03
 export SETUP_SLACK_MARGIN := 0.0
-export HOLD_SLACK_MARGIN := 0.08
+# hold margin: the constraints' hold uncertainty (50 ps) is already in the
+# slack, so the margin covers only how much less hold slack sign-off's
+# extraction reads than the layout's own at the fast corner. On release
+# 1.4's routed layout that was at most 0.0424 ns over the 2,426 hold-buffer
+# chains' paths in both modes (median 0.009 ns); see the Release 1.5 record.
+export HOLD_MARGIN := 0.043
 
 # routing
-export ROUTE_HOLD_MARGIN := 0.02
 export GRT_LAYER_ADJUSTMENTS := met1 0 met2 0 met3 0 met4 0
 export GRT_CONGESTION_ITERATIONS := 100
 # fences on the edges of clock-trunk cells while the router works
@@ -90,7 +94,6 @@ export PRE_GLOBAL_ROUTE_TCL ?=
 
 # ECO and finish
 export ECO_ROUNDS := 3
-export ECO_HOLD_MARGIN := 0.05
 export ECO_ANTENNA_ROUNDS := 3
 export PADDING_FILL_CELL := sky130_fd_sc_hd__fill_1
 export DECAP_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
@@ -136,13 +139,13 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/clock_balan
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/cts.log -exit flow/cts.tcl
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report.tcl flow/rules.tcl $(SHIFT_SDC_FILE) \
-  $(PRE_GLOBAL_ROUTE_TCL)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/report.tcl flow/rules.tcl flow/hold_chains.tcl $(SHIFT_SDC_FILE) \
+  $(PRE_GLOBAL_ROUTE_TCL) $(HOLD_REPAIR_TCL)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide $(PNR) -no_init -threads $(THREADS) -log $(@D)/route.log -exit flow/route.tcl
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balance.tcl flow/constants.tcl flow/macro_pins.tcl flow/report.tcl flow/rules.tcl \
-  $(SHIFT_SDC_FILE) $(PRE_GLOBAL_ROUTE_TCL)
+  flow/hold_chains.tcl $(SHIFT_SDC_FILE) $(PRE_GLOBAL_ROUTE_TCL) $(HOLD_REPAIR_TCL)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 
 # corners
 define_corners slow fast
@@ -93,8 +94,8 @@ if {[worst_slack max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
   set repaired 1
 }
-if {[worst_slack min] < $::env(ROUTE_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+if {[worst_slack min] < $::env(HOLD_MARGIN)} {
+  repair_hold $::env(HOLD_MARGIN)
   set repaired 1
 }
 if {$repaired} {

@@ -18,23 +18,7 @@ foreach file $sdc_files {
   read_sdc $file
 }
 
-proc unit_of {name} {
-  set name [string map {\\ {}} $name]
-  set parts [split $name .]
-  if {[llength $parts] > 1} {
-    regsub {\[[0-9]+\]} [lindex $parts 0] {[*]} unit
-    return $unit
-  }
-  return top
-}
-
-proc register_of {name} {
-  set name [string map {\\ {}} $name]
-  regsub {/[A-Z0-9_]+$} $name {} name
-  regsub {\$_[A-Z0-9_]+$} $name {} name
-  regsub -all {\[[0-9]+\]} $name {[*]} name
-  return $name
-}
+source [file join [file dirname [info script]] units.tcl]
 
 proc place_of {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Hold-buffer chains of one layout by class, needed or not at a margin.
+
+Reads the chain tables of scripts/hold_buffers.tcl: one per corner and mode
+timed for hold (NAME=FILE), and optionally one timed for setup at the slow
+corner (--setup). A chain is needed where any of the hold tables leaves its
+path less than the margin without the chain's delay. A class is the unit and
+clock at each end. Fails on a missing or empty table, a chain that one table
+has and another lacks, or a row that it can't read.
+"""
+import argparse
+import collections
+import csv
+import sys
+
+
+def read_table(path):
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        sys.exit(f"FAIL cannot read {path}: {error}")
+    if not rows:
+        sys.exit(f"FAIL {path} holds no chains")
+    for row in rows:
+        if row.get("slack") not in ("no_path",) and not row.get("slack_without"):
+            sys.exit(f"FAIL {path}: chain {row.get('head')} has no slack")
+    return {row["head"]: row for row in rows}
+
+
+def number(text):
+    return float(text) if text not in ("", None) else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("tables", nargs="+", help="NAME=FILE, a hold chain table per corner and mode")
+    parser.add_argument("--setup", help="chain table timed for setup")
+    parser.add_argument("--margin", type=float, required=True, help="hold margin in ns")
+    parser.add_argument("--near", type=float, default=0.6, help="setup slack in ns that counts as near")
+    args = parser.parse_args()
+
+    tables = {}
+    for item in args.tables:
+        name, _, path = item.partition("=")
+        if not path:
+            sys.exit(f"FAIL table argument {item} is not NAME=FILE")
+        tables[name] = read_table(path)
+    heads = set(next(iter(tables.values())))
+    for name, table in tables.items():
+        if set(table) != heads:
+            sys.exit(f"FAIL table {name} does not list the same chains")
+    setup = read_table(args.setup) if args.setup else None
+    if setup is not None and set(setup) != heads:
+        sys.exit("FAIL the setup table does not list the same chains")
+
+    classes = collections.OrderedDict()
+    totals = collections.Counter()
+    for head in sorted(heads):
+        timed = {name: table[head] for name, table in tables.items() if table[head]["slack"] != "no_path"}
+        any_row = next(iter(tables.values()))[head]
+        length = int(any_row["length"])
+        if timed:
+            worst_name, worst = min(timed.items(), key=lambda item: float(item[1]["slack_without"]))
+            without = float(worst["slack_without"])
+        else:
+            worst_name, worst, without = "", any_row, None
+        clocks = f"{worst.get('launch_clock') or '-'}->{worst.get('capture_clock') or '-'}"
+        key = (any_row["from_unit"], any_row["to_units"], clocks)
+        entry = classes.setdefault(key, collections.Counter())
+        entry["chains"] += 1
+        entry["buffers"] += length
+        totals["chains"] += 1
+        totals["buffers"] += length
+        needed = without is not None and without < args.margin
+        if needed:
+            entry["needed_chains"] += 1
+            entry["needed_buffers"] += length
+            totals["needed_chains"] += 1
+            totals["needed_buffers"] += length
+        if without is not None:
+            entry.setdefault("least", without)
+            entry["least"] = min(entry["least"], without)
+        entry["mode_" + worst_name] += 1
+        for name, row in timed.items():
+            if number(row.get("launch_arrival")) is not None and number(row.get("capture_arrival")) is not None:
+                entry["n_" + name] += 1
+                entry["launch_" + name] += float(row["launch_arrival"])
+                entry["capture_" + name] += float(row["capture_arrival"])
+        if setup is not None:
+            row = setup[head]
+            if row["slack"] != "no_path" and float(row["slack"]) < args.near:
+                entry["near_buffers"] += length
+                totals["near_buffers"] += length
+
+    print(f"hold buffers {totals['buffers']} in {totals['chains']} chains; needed at {args.margin:.3f} ns: "
+          f"{totals['needed_buffers']} buffers in {totals['needed_chains']} chains; not needed: "
+          f"{totals['buffers'] - totals['needed_buffers']} buffers in {totals['chains'] - totals['needed_chains']} chains")
+    if setup is not None:
+        print(f"hold buffers on paths within {args.near:.2f} ns of setup: {totals['near_buffers']}")
+    names = list(tables)
+    header = ["buffers", "chains", "needed", "needed_buffers", "least_without", "worst_in"]
+    header += [f"launch/capture {name}" for name in names]
+    if setup is not None:
+        header.append("near_setup")
+    header += ["from", "to", "clocks"]
+    print("\t".join(header))
+    for key, entry in sorted(classes.items(), key=lambda item: -item[1]["buffers"]):
+        modes = [name for name in names if entry["mode_" + name]]
+        worst_in = ",".join(f"{name}:{entry['mode_' + name]}" for name in modes)
+        cells = [str(entry["buffers"]), str(entry["chains"]), str(entry["needed_chains"]),
+                 str(entry["needed_buffers"]),
+                 f"{entry['least']:.3f}" if "least" in entry else "-", worst_in or "-"]
+        for name in names:
+            count = entry["n_" + name]
+            cells.append(f"{entry['launch_' + name] / count:.3f}/{entry['capture_' + name] / count:.3f}"
+                         if count else "-")
+        if setup is not None:
+            cells.append(str(entry["near_buffers"]))
+        cells += list(key)
+        print("\t".join(cells))
+
+
+if __name__ == "__main__":
+    main()
