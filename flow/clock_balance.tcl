@@ -133,6 +133,25 @@ proc remove_delay_cell {inst} {
   $feed setDoNotTouch $feed_held
 }
 
+# Heads of branches whose registers capture from the other clock in shift
+# mode, where both clocks come from the tester's one source. The two trees
+# share no cell, so the constraints' 5% OCV counts in full on both, and a
+# capture branch padded to its own clock's latest arrival takes hold buffers
+# on every path from the other clock (release 1.4: 256 snapshot bits into
+# the hclk count copies, whose branch had two delay cells ahead of its gate).
+proc crossing_head {name} {
+  if {![info exists ::env(CLOCK_CROSSING_HEADS)]} {
+    return 0
+  }
+  set name [string map {\\ {}} $name]
+  foreach pattern $::env(CLOCK_CROSSING_HEADS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Heads are balanced against the latest one as it would be without the
 # delay cells ahead of it. A head that comes early by more than the
 # tolerance gets the chain of delay cells that comes nearest to the target,
@@ -180,6 +199,14 @@ proc balance_branches {clock heads tolerance cells {target ""} {floor ""}} {
     }
     set lack [expr {$target - [dict get $means $name]}]
     set chain [delay_chain $name $input]
+    # A branch that captures from the other clock keeps its own arrival: it
+    # loses the delay cells ahead of it and gets none.
+    if {[crossing_head $name]} {
+      set lack 0.0
+      foreach cell $chain {
+        set lack [expr {$lack - [dict get $delays [[[$block findInst $cell] getMaster] getName]]}]
+      }
+    }
     if {abs($lack) > $tolerance} {
       puts [format "balance %s: %s at %.3f ns, %+.3f ns to the target, %d delay cells ahead" $clock $name \
         [dict get $means $name] $lack [llength $chain]]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold_chains.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # corners
@@ -773,10 +774,13 @@ write_timing_report $::env(RESULTS_DIR)/timing_tree.rpt "after the clock tree, b
 # setup repair at both corners in both modes
 # Removing buffers can take a port's own buffer and leave an inverter at the
 # pin (ahb_haddr[6] at 90 MHz), so none are removed after placement either.
-# Hold is repaired on global routes and on the routed wires, which are what
-# sign-off judges: on placement estimates the repair padded ends that the
-# routed wires leave with room (release 1.4: a settings bit kept 0.236 ns).
+# Hold is repaired here only at the ends that miss the margin, since the
+# repair on these estimates padded ends that the routed wires leave with
+# room (release 1.4: a settings bit kept 0.236 ns); the route stage repairs
+# again on global routes, and the ECO stage takes out on the routed wires
+# every chain that is not needed.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+repair_hold $::env(HOLD_MARGIN)
 
 # scan_en and test_mode trees again
 # Both modes hold these ports by case analysis, so repair leaves their nets

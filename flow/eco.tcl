@@ -201,7 +201,7 @@ proc antenna_nets {path} {
 # design rules. Its cells are placed and routed incrementally.
 set targets [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set setup_short [expr {[worst_slack max] < $::env(SETUP_SLACK_MARGIN)}]
+  set setup_short [expr {[worst_slack max] < $::env(ECO_SETUP_MARGIN)}]
   set hold_short [expr {[worst_slack min] < $::env(HOLD_MARGIN)}]
   # the nets of the chains taken out have lost their wires' parasitics, so
   # hold is repaired from the second round on, on new wires
@@ -235,10 +235,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
     lappend ::clock_trunk_nets $net
   }
+  puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
   if {$round == 1} {
     lappend touched {*}$trimmed_nets
   }
-  puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
   if {$round > 1 && [llength $delays] == 0 && [llength $touched] == 0 && !$setup_short && !$hold_short && !$rules_broken && $antennas == 0} {
     global_route -end_incremental
     break
@@ -256,7 +256,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     hold_test_ports
   }
   if {$setup_short} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
   }
   if {$hold_short} {
     repair_hold $::env(HOLD_MARGIN)

@@ -63,6 +63,9 @@ export CTS_CLUSTER_DIAMETER := 200
 export CLOCK_BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.63 \
   sky130_fd_sc_hd__clkdlybuf4s18_1 0.50 sky130_fd_sc_hd__clkbuf_2 0.26
 export CLOCK_BALANCE_TOLERANCE := 0.10
+# hclk branches that capture from clk_core in shift mode: no delay cells
+# (flow/clock_balance.tcl, crossing_head)
+export CLOCK_CROSSING_HEADS := u_ahb.u_count_gate.u_cell
 export CLOCK_BALANCE_ROUNDS := 4
 # clk_core limits less the margin kept, and what sign-off's extraction adds
 # to the router's at the slow corner
@@ -93,6 +96,11 @@ export RCX_RULES_MIN := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export PRE_GLOBAL_ROUTE_TCL ?=
 
 # ECO and finish
+# setup aim on the routed wires: sign-off read the worst endpoints' setup at
+# 90 MHz at least 0.166 ns above this extraction (trial h3, the five worst
+# endpoints), and release 1.4 signed off at +0.205 ns, so the routed design
+# is repaired to 0.205 - 0.166 = 0.039 ns, rounded up
+export ECO_SETUP_MARGIN := 0.04
 export ECO_ROUNDS := 3
 export ECO_ANTENNA_ROUNDS := 3
 export PADDING_FILL_CELL := sky130_fd_sc_hd__fill_1
@@ -135,7 +143,7 @@ $(BUILD)/grt/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/grt.tcl flow/rules.tcl
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/grt.log -exit flow/grt.tcl
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/clock_balance.tcl flow/report.tcl flow/rules.tcl \
-  $(SHIFT_SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+  flow/hold_chains.tcl $(SHIFT_SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(HOLD_REPAIR_TCL)
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/cts.log -exit flow/cts.tcl
 
