@@ -34,7 +34,7 @@ include model/model.mk
 include tests/unit.mk
 include tests/checks.mk
 
-.PHONY: all lint bench synth place views ci signoff power-analysis timing-classes hold-buffers clean
+.PHONY: all lint bench synth place views ci signoff power-analysis timing-classes hold-buffers hold-summary-test clean
 
 all: place
 
@@ -127,6 +127,18 @@ hold-buffers: $(call GRADE_SDC,80) $(call GRADE_SDC,90)
 	  ff_shift=$(HOLD_OUT)/ff_shift.tsv ss_func80=$(HOLD_OUT)/ss_func80.tsv ss_shift=$(HOLD_OUT)/ss_shift.tsv \
 	  --setup $(HOLD_OUT)/ss_func90_setup.tsv --margin $(HOLD_MARGIN) > $(HOLD_OUT)/summary.txt
 	head -12 $(HOLD_OUT)/summary.txt
+
+# the summary on two small tables: one chain needed and one not at the
+# layout's margin, and a failure where a table lacks a chain
+hold-summary-test:
+	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) \
+	  | tee $(BUILD)/hold_summary_case.txt
+	grep -q 'needed at $(HOLD_MARGIN) ns: 1 buffers in 1 chains; not needed: 1 buffers in 1 chains' $(BUILD)/hold_summary_case.txt
+	if python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv \
+	  ff_shift=tests/cases/hold/ff_shift_short.tsv --margin $(HOLD_MARGIN) > $(BUILD)/hold_summary_bad.txt 2>&1; then \
+	  echo "the hold summary passed a table that lacks a chain"; exit 1; fi
+	cat $(BUILD)/hold_summary_bad.txt
+	grep -q '^FAIL table ff_shift does not list the same chains' $(BUILD)/hold_summary_bad.txt
 
 clean:
 	rm -rf $(BUILD)/*
