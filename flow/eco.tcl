@@ -133,9 +133,9 @@ write_timing_report $::env(RESULTS_DIR)/timing_before.rpt "routed design before 
 # Each chain is timed through each of its ends in every scene, both modes at
 # both corners. Where every path through it keeps the margin less the
 # chain's own delay, the chain is taken out and its driver's net is routed
-# again in the first round. A chain that a port drives or reads stays, so
-# that every port keeps its own buffer. The later rounds time the result on
-# new wires and repair the ends that fall under the margin.
+# again. A chain that a port drives or reads stays, so that every port
+# keeps its own buffer. The next round times the result on new wires and
+# repairs the ends that fall under the margin.
 proc trim_hold_buffers {margin} {
   set block [ord::get_db_block]
   set scenes [lmap scene [sta::scenes] {$scene name}]
@@ -180,7 +180,6 @@ proc trim_hold_buffers {margin} {
     [llength $drivers] [llength $chains] [llength $removed] $kept_chains $kept_buffers $margin]
   return [lsort -unique $nets]
 }
-set trimmed_nets [trim_hold_buffers $::env(HOLD_MARGIN)]
 
 # nets named in an antenna report
 proc antenna_nets {path} {
@@ -201,11 +200,13 @@ proc antenna_nets {path} {
 # design rules. Its cells are placed and routed incrementally.
 set targets [dict create]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # Each round's clock balance moves branches, so chains are judged again
+  # on each round's wires. The nets of the chains taken out have lost their
+  # parasitics, so hold is repaired in the next round, on new wires.
+  set trimmed_nets [trim_hold_buffers $::env(HOLD_MARGIN)]
   set setup_short [expr {[worst_slack max] < $::env(ECO_SETUP_MARGIN)}]
   set hold_short [expr {[worst_slack min] < $::env(HOLD_MARGIN)}]
-  # the nets of the chains taken out have lost their wires' parasitics, so
-  # hold is repaired from the second round on, on new wires
-  if {$round == 1 && [llength $trimmed_nets] > 0} {
+  if {[llength $trimmed_nets] > 0} {
     set hold_short 0
   }
   lift_test_ports
@@ -236,9 +237,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     lappend ::clock_trunk_nets $net
   }
   puts "eco round $round: [llength $delays] delay cells added, [llength $touched] removed, setup short $setup_short, hold short $hold_short, design rules broken $rules_broken, antenna violations $antennas"
-  if {$round == 1} {
-    lappend touched {*}$trimmed_nets
-  }
+  lappend touched {*}$trimmed_nets
   if {$round > 1 && [llength $delays] == 0 && [llength $touched] == 0 && !$setup_short && !$hold_short && !$rules_broken && $antennas == 0} {
     global_route -end_incremental
     break

@@ -101,7 +101,7 @@ export PRE_GLOBAL_ROUTE_TCL ?=
 # endpoints), and release 1.4 signed off at +0.205 ns, so the routed design
 # is repaired to 0.205 - 0.166 = 0.039 ns, rounded up
 export ECO_SETUP_MARGIN := 0.04
-export ECO_ROUNDS := 3
+export ECO_ROUNDS := 5
 export ECO_ANTENNA_ROUNDS := 3
 export PADDING_FILL_CELL := sky130_fd_sc_hd__fill_1
 export DECAP_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
