@@ -143,6 +143,7 @@ proc trim_hold_buffers {margin} {
   set drivers {}
   set kept_chains 0
   set kept_buffers 0
+  set untimed 0
   set chains [hold_chains]
   foreach chain $chains {
     set least ""
@@ -164,11 +165,18 @@ proc trim_hold_buffers {margin} {
       incr kept_buffers [llength [dict get $chain buffers]]
       continue
     }
+    if {$least eq ""} {
+      incr untimed
+    }
     lappend removed {*}[lmap inst [dict get $chain buffers] { $inst getName }]
     lappend drivers [dict get $chain driver]
   }
   if {[llength $removed] > 0} {
     remove_buffers [get_cells $removed]
+  }
+  set left [lmap name $removed { if {[$block findInst $name] eq "NULL"} continue; set name }]
+  if {[llength $left] > 0} {
+    error "[llength $left] hold buffers were not taken out: [lrange $left 0 9]"
   }
   set nets {}
   foreach driver $drivers {
@@ -176,8 +184,8 @@ proc trim_hold_buffers {margin} {
     set net [[$inst findITerm [file tail $driver]] getNet]
     lappend nets [$net getName]
   }
-  puts [format "hold buffers: %d of %d chains taken out (%d buffers), %d chains (%d buffers) kept, margin %.3f ns" \
-    [llength $drivers] [llength $chains] [llength $removed] $kept_chains $kept_buffers $margin]
+  puts [format "hold buffers: %d of %d chains taken out (%d buffers; %d on no constrained path), %d chains (%d buffers) kept, margin %.3f ns" \
+    [llength $drivers] [llength $chains] [llength $removed] $untimed $kept_chains $kept_buffers $margin]
   return [lsort -unique $nets]
 }
 
@@ -464,6 +472,10 @@ set hold [worst_slack min]
 puts [format "eco: worst setup %.3f ns, worst hold %.3f ns over both modes and corners" $setup $hold]
 if {$setup < 0 || $hold < 0} {
   error "timing fails after the ECO: worst setup $setup ns, worst hold $hold ns"
+}
+# the last round may have moved branches after its own hold test
+if {$hold < $::env(HOLD_MARGIN)} {
+  error "hold under the margin after the ECO: $hold ns against $::env(HOLD_MARGIN) ns"
 }
 set bare [unbuffered_ports]
 if {[llength $bare] > 0} {

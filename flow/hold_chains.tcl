@@ -95,7 +95,13 @@ proc chain_end_timing {head tail {scene ""} {delay min}} {
   if {[llength $ends] == 0} {
     return {}
   }
+  # one path a group: the least slack stands for the end
   set end [lindex $ends 0]
+  foreach other [lrange $ends 1 end] {
+    if {[$other slack] < [$end slack]} {
+      set end $other
+    }
+  }
   set head_arrival ""
   set tail_arrival ""
   foreach point [get_property $end points] {
