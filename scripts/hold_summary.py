@@ -78,6 +78,8 @@ def main():
             entry["needed_buffers"] += length
             totals["needed_chains"] += 1
             totals["needed_buffers"] += length
+        if without is not None and without < 0:
+            totals["needed_at_zero"] += 1
         if without is not None:
             entry.setdefault("least", without)
             entry["least"] = min(entry["least"], without)
@@ -96,6 +98,8 @@ def main():
     print(f"hold buffers {totals['buffers']} in {totals['chains']} chains; needed at {args.margin:.3f} ns: "
           f"{totals['needed_buffers']} buffers in {totals['needed_chains']} chains; not needed: "
           f"{totals['buffers'] - totals['needed_buffers']} buffers in {totals['chains'] - totals['needed_chains']} chains")
+    print(f"chains whose paths would fail hold without them (slack under 0 on these parasitics): "
+          f"{totals['needed_at_zero']}")
     if setup is not None:
         print(f"hold buffers on paths within {args.near:.2f} ns of setup: {totals['near_buffers']}")
     names = list(tables)
