@@ -6,9 +6,11 @@ sheet, working concrete cases through it. R1 to R14 come from the first review
 of the plan, S1 to S6 from a second one, T1 to T4 from the review of
 release 1.2's change to the line pattern at the triggers and gates, which
 worked cases through the specification and the patch alone, U1 to U9
-from the review of release 1.3's clock and gating plan, and V1 to V4 from
-the review of release 1.4's speed grade, both of which worked cases through
-the requirements, the specification and the change alone. G1 and G2 come
+from the review of release 1.3's clock and gating plan, V1 to V4 from
+the review of release 1.4's speed grade and W1 to W10 from the review of
+release 1.5's hold repair, each of which worked cases through the
+requirements, the specification and the change alone, the last one with
+timing runs of its own on trial h5's sign-off database. G1 and G2 come
 from a review of the speed grade's budgets against release 1.3's figures. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
@@ -308,3 +310,87 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - minor
      - Both grades, the leaf aims of the flow and the branch limit are stated.
      - review
+   * - W1
+     - After the ECO's last round hold was checked at 0 ns only, though each
+       round tests hold before its own balance, setup repair and reroute.
+       Trial h5 read 0.047 ns in the layout's extraction and 0.0375 ns at
+       sign-off, under the 0.043 ns margin.
+     - serious
+     - The ECO stops if hold is under ``HOLD_MARGIN`` after its last round.
+       The release's ECO ended in a round that changed nothing.
+     - ECO log of the release run, sign-off hold at ff in both modes
+   * - W2
+     - The trim ran once, before the first round's balance, which took out
+       96 delay cells. It kept 121 of 123 ``u_status`` chains that sign-off
+       shows are not needed, and took out three chains into hclk
+       synchronizer first stages that the next round put back.
+     - minor
+     - Chains are judged again at the start of every round, on that round's
+       wires (trial h6: 149 buffers to 9).
+     - ``make hold-buffers`` on the release build
+   * - W3
+     - The specification said that every remaining hold buffer is needed;
+       trial h5's own summary found 9 of 149 needed at the margin.
+     - minor
+     - Fixed by W2, and the count is measured on the release build.
+     - ``make hold-buffers`` on the release build
+   * - W4
+     - The summary judges a chain needed at ``HOLD_MARGIN`` on sign-off's own
+       parasitics, where the margin's reason (the gap between two
+       extractions) does not apply, and judges each chain alone.
+     - minor
+     - The summary also counts the chains whose paths would fail without
+       them on the parasitics given. No chain of the release lies behind
+       another on one path, so judging chains alone gave the same counts.
+     - ``make hold-buffers`` summary
+   * - W5
+     - The count copies' branch came 0.3 ns earlier at ss, so their 288 hclk
+       fanout paths lost 0.084 ns of hold in functional mode too, not in
+       shift mode alone as the specification said. The crossing heads are a
+       list that names one gate, so the hclk synchronizers' first stages
+       keep their chains.
+     - minor
+     - The specification is corrected; the worst of those paths keeps
+       0.054 ns. The synchronizer chains are three buffers, needed at the
+       margin, and stay.
+     - sign-off hold at ff, both modes
+   * - W6
+     - The shift constraints time the paths between the two clocks as one
+       source, which holds only if the tester's two clock pins have no
+       skew beyond the hold uncertainty; the worst such path kept 0.06 ns
+       at ff, so about 60 ps of further skew would break it.
+     - serious
+     - The integration notes now require the tester to drive both clock
+       pins from its one clock with at most 50 ps of skew at the block in
+       shift and capture, the hold uncertainty of the shift constraints.
+     - Integration notes, Shift mode
+   * - W7
+     - A chain end's timing took the first path group's path, not the worst;
+       chains on no constrained path were taken out without a count; the
+       removal count was not checked.
+     - minor
+     - The least slack over the groups is taken, those chains are counted
+       in the log, and the ECO stops if a buffer stays (trial h7 gave trial
+       h6's DEF byte for byte).
+     - ECO log
+   * - W8
+     - The 0.043 ns margin is the largest gap of one sample, release 1.4's
+       2,426 chains, with no guard.
+     - minor
+     - The gap is measured again on the release build's chains and trimmed
+       paths (runs/signoff_release_1_5.rst); trial h5's trimmed paths gave
+       at most 0.037 ns.
+     - release record
+   * - W9
+     - The ECO's setup aim of 0.04 ns is derived from release 1.4's sign-off
+       figure and the gap on five endpoints of one trial.
+     - minor
+     - The aim exists to keep release 1.4's setup at both grades, which the
+       release asks for; the record gives the release's gap.
+     - sign-off setup at ss, both grades
+   * - W10
+     - ``make hold-summary-test`` in CI tests a project script.
+     - minor
+     - It is the bad-input case that every check the project writes must
+       fail once; it takes a second.
+     - CI

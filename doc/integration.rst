@@ -167,16 +167,16 @@ scan ports, shift mode     both        20 of 40 ns      20 of 40 ns
 =========================  ==========  ===============  ===============
 
 The mean arrivals below are those that the sign-off measured on the release
-1.4 layout, which both grades share. No register group is clocked apart on
-purpose, so the clk_core mean moved only with the tree: 0.068 ns later at ss
-than release 1.3's, which every clk_core input budget loses and every output
-budget gains. hclk's trunk is new, and its mean came 1.03 ns earlier at ss.
+1.5 layout, which both grades share. The count copies of ``u_ahb`` are
+clocked earlier than the rest of hclk on purpose (Specification, Release
+1.5), so hclk's mean came 0.032 ns earlier at ss than in release 1.4, and
+clk_core's moved 0.015 ns earlier with its tree.
 
 ============================  ========  ========  ========
 Clock arrival (ns)            ss        tt        ff
 ============================  ========  ========  ========
-clk_core, mean                3.068     1.719     1.132
-hclk, mean                    3.388     1.858     1.215
+clk_core, mean                3.053     1.711     1.126
+hclk, mean                    3.356     1.843     1.205
 ============================  ========  ========  ========
 
 The worst port slacks, from an OpenSTA session on the release layout with the
@@ -186,13 +186,13 @@ sign-off's parasitics and each grade's functional constraints:
 Ports                  80 MHz setup,    90 MHz setup,    hold, ff
                        ss (ns)          ss (ns)          (ns)
 =====================  ===============  ===============  ===============
-``fe_`` inputs         1.783            0.436            0.140
-``fe_`` outputs        1.701            0.353            0.186
-``beam_`` inputs       4.573            3.226            0.376
-``img_ready``          2.668            1.320            0.168
-``img_`` outputs       4.197            2.850            0.357
-``ahb_`` inputs        2.141            2.141            0.129
-``ahb_`` outputs       2.218            2.218            0.352
+``fe_`` inputs         1.797            0.450            0.160
+``fe_`` outputs        1.775            0.428            0.197
+``beam_`` inputs       4.565            3.218            0.373
+``img_ready``          2.690            1.343            0.156
+``img_`` outputs       4.103            2.756            0.348
+``ahb_`` inputs        2.018            2.018            0.122
+``ahb_`` outputs       2.192            2.192            0.349
 =====================  ===============  ===============  ===============
 
 Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Insertion and skew
@@ -204,8 +204,8 @@ pin they reach (product rule 1). A trunk net is every clock net with a clock
 buffer below it, through buffers, inverters and clock gates. The trunk wires
 have the layers' default width and spacing (0.30 um on met3 and met4), as
 every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
-buffers. The routed block has 776 trunk nets with 82.3 mm of wire on met3 and
-60.0 mm on met4.
+buffers. The routed block has 771 trunk nets with 82.5 mm of wire on met3 and
+59.9 mm on met4.
 
 The two clocks are asynchronous in functional mode; every crossing goes
 through a synchronizer or is held by a handshake (Specification, Clocks,
@@ -223,18 +223,27 @@ two chains that hold the hclk flops pass from clk_core to hclk and back
 through a lockup latch each way.
 In functional mode ``test_mode`` and ``scan_en`` are held at 0 by the parent.
 
+The capture cycles are clocked the same way, with both clock ports driven
+from the tester's one clock, and the shift constraints time every path
+between the two clock domains as within one clock. The skew between the
+``clk_core`` and ``hclk`` pins of the block must therefore stay within
+50 ps in shift and capture, the hold uncertainty of the shift constraints.
+The two trees share no cell, so the constraints' OCV counts in full on
+both, and the block's own hold figures between the domains are given with
+that 50 ps already taken.
+
 Power and IR drop
 -----------------
 
 At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 96.34 mW at 80 MHz and 102.11 mW at 90 MHz, at the
+channels) the block takes 96.30 mW at 80 MHz and 102.06 mW at 90 MHz, at the
 typical corner with extracted parasitics: 60.42 and 61.89 mW in the eight
-SRAMs, 13.12 and 14.62 mW in the clock networks, 17.89 and 20.10 mW in the
+SRAMs, 13.10 and 14.59 mW in the clock networks, 17.89 and 20.10 mW in the
 registers and the rest in the logic. Both power goals of the 80 MHz product
 (125 mW in all, 13.5 mW in the clock networks) are met. Each SRAM is counted at its
 typical view's power at the workload plus 6.0 mW that the limits add to each
 SRAM, which is above the specification's 6 mW at full activity. The static
-IR drop at that power is 0.043% of 1.8 V at 80 MHz and 0.048% at 90 MHz on
+IR drop at that power is 0.042% of 1.8 V at 80 MHz and 0.048% at 90 MHz on
 the worst rail, with every met5 supply pin taken as a feed. The chip's own
 feed points and grid add to this drop, and the 2% limit is shared between
 the block and the chip.
@@ -246,6 +255,18 @@ The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
 every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
 the IR-drop analysis are estimates.
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's netlist, function, ports, pins, pin order,
+outline, supplies and grades. It is laid out anew with 9 hold buffers in
+place of 3,178, so every view is renewed. The count copies of ``u_ahb``,
+which the status registers read in hclk, are clocked about 0.3 ns earlier at
+ss than the rest of hclk, so hclk's skew at its port registers is 0.337 ns
+at ss against 0.169 ns, within its 0.6 ns limit. In shift and capture the
+tester must keep the two clock pins within 50 ps of each other (Shift
+mode).
 
 Release 1.4
 -----------
@@ -285,12 +306,13 @@ changed wiring, not by any change at the pins.
 Sign-off
 --------
 
-At release 1.4 the block is signed off at both grades: the sign-off command
+At release 1.5 the block is signed off at both grades: the sign-off command
 passed on the release run for the 80 MHz product with its power goals
 (SIGNOFF PASS, 30 checks) and for the 90 MHz grade (SIGNOFF PASS, 29
 checks), and again with the release bars for each (``signoff run
---release``). The project's rules report, clock, scan-shift and four-state
-checks passed on release 1.4, and no block wire lies on a reserved track.
-Releases 1.0 to 1.3 are rebuilt from their own commits (README, Releases).
+--release``). The project's rules report, clock, scan-shift and
+four-state checks passed on release 1.5, and no block wire lies on a
+reserved track. Releases 1.0 to 1.4 are rebuilt from their own commits
+(README, Releases).
 The estimates above (IR drop with ideal feeds, the SRAM's typical-only view)
 stand as stated.

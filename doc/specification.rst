@@ -240,7 +240,12 @@ These measures of the layout flow follow from sign-off findings and trials:
   ``clkbuf_16`` beside it. A coefficient gate that drove its two taps itself
   took 0.93 ns at 0.66 ns of slew and gave the latest sink.
 * hclk's trunk is built by hand from its pin to its gates and its tap, as
-  clk_core's is, and hclk is balanced to clk_core's target at least.
+  clk_core's is, and hclk is balanced to clk_core's target at least, except
+  the count copies' branch, which captures from clk_core in shift mode and
+  keeps its own arrival (Release 1.5).
+* Hold is repaired only at the ends under 0.043 ns, at the clock tree stage
+  and on global routes, and every ECO round takes out the hold buffers that
+  its routed wires show are not needed (Release 1.5).
 * The floorplan holds the die at 3,181.36 x 1,988.32 um, release 1.3's, so
   that a new netlist changes only the utilization and every pin stays where
   integration has it.
@@ -579,3 +584,104 @@ coefficient register to a drain word. The hold repair follows the placement
 estimates at the clock tree stage and left 3,178 buffers, most of them on
 paths that the routed trees no longer need them on. The larger free leaves
 leave 2.7 ps of the clock slew goal.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's netlist, with the same RTL,
+constraints of both grades, floorplan and die, in which the hold repair is
+done on the wires that sign-off judges and a hold buffer stays only where
+the routed wires show it is needed. Release 1.4 left 3,178 hold buffers, 8%
+of the block's cells.
+
+Analysis
+~~~~~~~~
+
+On release 1.4's release build each hold-buffer chain was timed through its
+ends on sign-off's parasitics, at ff and ss, in both modes and at both
+grades (``make hold-buffers``, runs/signoff_release_1_5.rst). Hold does not
+depend on the grade: the hold uncertainty and the false paths are the same
+at both, and every chain's slack was the same at 80 and at 90 MHz. Without
+its chain, a path keeps its slack less the chain's delay on that path.
+
+* 2,456 of the buffers came from the repair on global routes, which found
+  68 ends under its 0.02 ns margin, by at most 0.029 ns. The router's repair
+  also pads ends that meet the margin narrowly, so it buffered about 2,400
+  ends and left the worst at 0.099 ns. The clock tree stage had added 722
+  more on placement estimates at 0.08 ns.
+* Only 278 chains (312 buffers) were needed at the margin below. 256 of
+  them carry the snapshot bits of ``u_status`` (clk_core) into the count
+  copies of ``u_ahb`` (hclk) in shift mode, where the tester drives both
+  clocks from one source. The two trees share no cell, so the constraints'
+  5% OCV counts in full on both, and the count copies' branch had two delay
+  cells ahead of its gate, which the balance had added to bring it to
+  hclk's latest branch. At ff the snapshot registers launch at 1.06 ns
+  (early) and the count copies capture at 1.27 ns (late).
+* The other chains lie between gated groups of clk_core, whose launch
+  branches come earlier than their capture branches by 0.1 to 0.15 ns at ff.
+  None of the 3,178 buffers lies on a path within 0.6 ns of the 90 MHz
+  period.
+
+Hold margin
+~~~~~~~~~~~
+
+The hold uncertainty of the constraints (50 ps) is already in every slack,
+so the margin covers only the difference between the layout's extraction
+and sign-off's at ff. On the 2,426 chains' paths of release 1.4, sign-off
+read at most 0.0424 ns less hold slack than the layout's own extraction
+(median 0.009 ns less, at most 0.029 ns more), so ``HOLD_MARGIN`` is
+0.043 ns at every stage.
+
+Measures
+~~~~~~~~
+
+* Hold is repaired only at the ends under the margin, at the clock tree
+  stage and on global routes; the router's repair is told not to pad ends
+  that meet it (Tools, hold repair hook).
+* At the start of every ECO round, on that round's routed wires, every
+  hold-buffer chain is timed through each of its ends in both modes at both
+  corners. A chain whose paths all keep the margin without its delay is
+  taken out, and its driver's net is routed again. The next round times the
+  result on new wires and repairs the ends that fall under the margin, and
+  the ECO stops if hold is under the margin after its last round. Each
+  round's clock balance moves branches, so a chain judged before it can be
+  needed no longer (Design review, W2). A chain that a port drives or reads
+  stays.
+* A branch of hclk whose registers capture from clk_core in shift mode keeps
+  its own arrival: the balance gives it no delay cells and takes out those
+  ahead of it (``CLOCK_CROSSING_HEADS``, the count copies' gate). In
+  functional mode the paths from clk_core are false for hold and bounded by
+  one clk_core period for setup, which ignores the clock arrivals. The
+  count copies' own hclk paths (scan hops and the read multiplexer) lose
+  the hold slack that the branch gives up, in both modes (Design review,
+  W5), and hclk's port skew at ss grows from 0.169 to 0.337 ns against its
+  0.6 ns limit.
+* The ECO repairs setup on the routed wires to 0.04 ns. Sign-off read the
+  five worst setup endpoints of the 90 MHz grade at least 0.166 ns above
+  the layout's extraction in trial h3, and release 1.4 signed off at
+  +0.205 ns, so the routed design aims at 0.205 - 0.166 = 0.039 ns.
+
+The shift mode keeps timing both clocks as one source, as the tester
+captures, so the test protocol is unchanged; the integration notes now state
+the 50 ps that the tester may leave between the two clock pins (Design
+review, W6). No RTL changed.
+
+Release 1.5 is commit 44e4b65. Its run from a clean checkout signed off both
+grades (SIGNOFF PASS, 30 checks at 80 MHz with the power goals and 29 at
+90 MHz) with 9 hold buffers: setup +1.576 ns at 80 MHz and +0.229 ns at
+90 MHz, hold +0.037 ns at ff, 96.30 mW at the 80 MHz workload (13.10 mW in
+the clock networks) and clk_core insertion and skew at ss of 3.343 ns and
+0.316 ns (runs/signoff_release_1_5.rst). Seven of the nine are needed at the
+margin on sign-off's parasitics; the other two leave their paths 0.046 ns
+there and 0.041 ns on the layout's extraction.
+
+Not done
+~~~~~~~~
+
+The launch and capture branches of the gated groups of one clock are not
+balanced against each other, and the balance still does not see the clock
+gates' output and tap nets. On the routed wires their short paths need no
+hold buffer once the ECO's balance has settled, but the latest clk_core
+sink can still move with changes that do not touch it (Design review, V2).
+The crossing heads are a list, and the hclk synchronizers' first stages,
+which also capture from clk_core in shift mode, are not on it.

@@ -373,3 +373,53 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
+   * - h3: hold repaired only at ends under 0.043 ns, ECO takes out unneeded chains (signoff_release_1_5.rst)
+     - afca2f0 and change
+     - GDS, sign-off slack
+     - +0.191
+     - 0
+     -
+     - +0.042 (ff)
+     - 0
+     - 0
+     - 46%
+   * - h4: h3 with the count copies' hclk branch at its own arrival (149 hold buffers)
+     - ded383e without the ECO setup aim
+     - GDS, sign-off slack
+     - +0.228
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46%
+   * - h6: h4 with the ECO's setup aim and chains judged in every round (9 hold buffers)
+     - 8df25ab
+     - GDS, sign-off slack
+     - +0.229
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46%
+   * - release 1.5, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
+     - 44e4b65
+     - GDS, sign-off, hand-off
+     - +1.576
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46.1%
+   * - release 1.5, the same layout at 90 MHz
+     - 44e4b65
+     - sign-off, hand-off
+     - +0.229
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46.1%
