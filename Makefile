@@ -108,28 +108,36 @@ timing-classes: $(call GRADE_SDC,$(CLASS_GRADE))
 # the summary counts the chains needed at the layout's hold margin
 HOLD_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 HOLD_OUT ?= $(BUILD)/checks/hold_buffers
-HOLD_TIMING = HOLD_ODB=$(HOLD_RUN)/layout/final.odb HOLD_REPORT=$(HOLD_OUT)/classes.txt \
-  HOLD_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" HOLD_SPEF=$(HOLD_RUN)/parasitics/$(1).spef \
-  HOLD_SDC="$(2)" HOLD_DELAY=$(3) HOLD_CHAINS=$(HOLD_OUT)/$(4).tsv \
-  openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(HOLD_OUT)/$(4).log 2>&1 \
-  || { tail -5 $(HOLD_OUT)/$(4).log; exit 1; }
+# one chain table: $(call HOLD_TIMING,CORNER,SDC,DELAY,NAME,ODB,SPEF_DIR,OUT,ENDS)
+HOLD_TIMING = HOLD_ODB=$(5) HOLD_REPORT=$(7)/classes.txt \
+  HOLD_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" HOLD_SPEF=$(6)/$(1).spef \
+  HOLD_SDC="$(2)" HOLD_DELAY=$(3) HOLD_CHAINS=$(7)/$(4).tsv HOLD_ENDS=$(8) HOLD_ENDS_TABLE=$(7)/$(4).ends.tsv \
+  openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(7)/$(4).log 2>&1 \
+  || { tail -5 $(7)/$(4).log; exit 1; }
+# the six tables of a layout, side by side: $(call HOLD_TABLES,ODB,SPEF_DIR,OUT,ENDS)
+HOLD_TABLES = $(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,80),min,ff_func80,$(1),$(2),$(3),$(4)) & \
+  $(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,90),min,ff_func90,$(1),$(2),$(3),$(4)) & \
+  $(call HOLD_TIMING,ff_n40C_1v95,$(SHIFT_SDC_FILE),min,ff_shift,$(1),$(2),$(3),$(4)) & \
+  $(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,80),min,ss_func80,$(1),$(2),$(3),$(4)) & \
+  $(call HOLD_TIMING,ss_100C_1v60,$(SHIFT_SDC_FILE),min,ss_shift,$(1),$(2),$(3),$(4)) & \
+  $(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,90),max,ss_func90_setup,$(1),$(2),$(3),$(4)) & \
+  status=0; for job in 1 2 3 4 5 6; do wait -n || status=1; done; test $$status -eq 0
+# the summary of those tables: $(call HOLD_SUMMARY,OUT) [options]
+HOLD_SUMMARY = python3 scripts/hold_summary.py ff_func80=$(1)/ff_func80.tsv ff_func90=$(1)/ff_func90.tsv \
+  ff_shift=$(1)/ff_shift.tsv ss_func80=$(1)/ss_func80.tsv ss_shift=$(1)/ss_shift.tsv \
+  --setup $(1)/ss_func90_setup.tsv --margin $(HOLD_MARGIN)
 
 hold-buffers: $(call GRADE_SDC,80) $(call GRADE_SDC,90)
 	mkdir -p $(HOLD_OUT)
-	$(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,80),min,ff_func80) & \
-	$(call HOLD_TIMING,ff_n40C_1v95,$(call GRADE_SDC,90),min,ff_func90) & \
-	$(call HOLD_TIMING,ff_n40C_1v95,$(SHIFT_SDC_FILE),min,ff_shift) & \
-	$(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,80),min,ss_func80) & \
-	$(call HOLD_TIMING,ss_100C_1v60,$(SHIFT_SDC_FILE),min,ss_shift) & \
-	$(call HOLD_TIMING,ss_100C_1v60,$(call GRADE_SDC,90),max,ss_func90_setup) & \
-	status=0; for job in 1 2 3 4 5 6; do wait -n || status=1; done; exit $$status
-	python3 scripts/hold_summary.py ff_func80=$(HOLD_OUT)/ff_func80.tsv ff_func90=$(HOLD_OUT)/ff_func90.tsv \
-	  ff_shift=$(HOLD_OUT)/ff_shift.tsv ss_func80=$(HOLD_OUT)/ss_func80.tsv ss_shift=$(HOLD_OUT)/ss_shift.tsv \
-	  --setup $(HOLD_OUT)/ss_func90_setup.tsv --margin $(HOLD_MARGIN) > $(HOLD_OUT)/summary.txt
+	$(call HOLD_TABLES,$(HOLD_RUN)/layout/final.odb,$(HOLD_RUN)/parasitics,$(HOLD_OUT),)
+	$(call HOLD_SUMMARY,$(HOLD_OUT)) > $(HOLD_OUT)/summary.txt
 	head -12 $(HOLD_OUT)/summary.txt
 
 # the summary on two small tables: one chain needed and one not at the
-# layout's margin, and a failure where a table lacks a chain
+# layout's margin, and a failure where a table lacks a chain; the list of
+# chains not needed, and failures on a removed chain's end or the design
+# under 0, a pin table without its design row or missing, and a chain not
+# needed under --all-needed
 hold-summary-test:
 	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) \
 	  | tee $(BUILD)/hold_summary_case.txt
@@ -139,6 +147,20 @@ hold-summary-test:
 	  echo "the hold summary passed a table that lacks a chain"; exit 1; fi
 	cat $(BUILD)/hold_summary_bad.txt
 	grep -q '^FAIL table ff_shift does not list the same chains' $(BUILD)/hold_summary_bad.txt
+	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) \
+	  --not-needed $(BUILD)/hold_summary_not_needed.txt --ends ff_func=tests/cases/hold/ends_good.tsv \
+	  | tee $(BUILD)/hold_summary_ends.txt
+	test "$$(cat $(BUILD)/hold_summary_not_needed.txt)" = hold2/A
+	grep -q '^ff_func: least 0.0426 ns at u_b.e_reg/D ; design worst 0.0375 ns' $(BUILD)/hold_summary_ends.txt
+	for case in "--ends ff_func=tests/cases/hold/ends_negative.tsv:^FAIL ff_func: u_b.e_reg/D slack -0.0021 ns" \
+	  "--ends ff_func=tests/cases/hold/ends_design_negative.tsv:^FAIL ff_func: design worst slack -0.0100 ns" \
+	  "--ends ff_func=tests/cases/hold/ends_no_design.tsv:^FAIL .* lacks the design row" \
+	  "--ends ff_func=tests/cases/hold/missing.tsv:^FAIL cannot read" \
+	  "--all-needed:^FAIL 1 chains not needed at $(HOLD_MARGIN) ns: hold2/A"; do \
+	  if python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) $${case%%:*} \
+	    > $(BUILD)/hold_summary_bad.txt 2>&1; then echo "the hold summary passed with $${case%%:*}"; exit 1; fi; \
+	  cat $(BUILD)/hold_summary_bad.txt; grep -q "$${case#*:}" $(BUILD)/hold_summary_bad.txt; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

@@ -71,6 +71,19 @@ proc hold_chains {} {
   return $chains
 }
 
+# the names in a file, one a line, blank lines left out
+proc read_names {path} {
+  set names {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
+  close $channel
+  return $names
+}
+
 # a pin or port by its full name, brackets taken as part of the name
 proc pin_or_port {name} {
   set pattern [string map {[ \\[ ] \\]} $name]

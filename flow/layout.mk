@@ -116,7 +116,7 @@ LAYOUT_SCRIPTS := flow/floorplan.tcl flow/pdn.tcl flow/rules.tcl flow/scan_swap.
 PICTURE ?= $(BUILD)/place/$(TOP).png
 ROUTED_PICTURE ?= $(BUILD)/final/$(TOP).png
 
-.PHONY: floorplan place grt cts route eco final gds picture routed-picture check-floorplan check-floorplan-bad check-design-bad
+.PHONY: floorplan place grt cts route eco trim final gds picture routed-picture check-floorplan check-floorplan-bad check-design-bad
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
@@ -124,6 +124,7 @@ grt: $(BUILD)/grt/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
+trim: $(BUILD)/trim/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 picture: $(PICTURE)
@@ -157,8 +158,48 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balan
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
 
+# hold buffers judged on sign-off's parasitics
+# The router's extraction and the open extractor that sign-off runs read
+# hold apart by up to 0.042 ns at ff on the same wires (Release 1.5
+# record), so the ECO keeps chains at the margin that sign-off's parasitics
+# do not need. The open extractor reads the ECO's DEF with the kit's rules
+# and cut resistances (flow/open_extract.tcl), every chain is timed on it at
+# ff and ss in both modes at both grades, and flow/trim.tcl takes out those
+# that keep the margin without their buffer. The result is extracted and
+# timed again: every chain left must be needed at the margin, and the
+# removed chains' readers and the whole design must keep hold and setup.
+KIT_CUTS := $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
+# $(call OPEN_EXTRACT_CORNER,DEF,OUT,CORNER,RULES,ODB)
+OPEN_EXTRACT_CORNER = EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" EXTRACT_DEF=$(1) EXTRACT_CUTS=$(KIT_CUTS) \
+  EXTRACT_CORNER="$(3) $(4)" EXTRACT_SPEF=$(2)/$(3).spef EXTRACT_ODB=$(5) \
+  openroad -no_init -no_splash -threads 2 -exit flow/open_extract.tcl > $(2)/extract_$(3).log 2>&1 \
+  || { tail -5 $(2)/extract_$(3).log; exit 1; }
+# $(call OPEN_EXTRACT,DEF,OUT): OUT/TOP.odb, OUT/ff_n40C_1v95.spef and OUT/ss_100C_1v60.spef
+OPEN_EXTRACT = $(call OPEN_EXTRACT_CORNER,$(1),$(2),ff_n40C_1v95,$(RCX_RULES_MIN),$(2)/$(TOP).odb) & \
+  $(call OPEN_EXTRACT_CORNER,$(1),$(2),ss_100C_1v60,$(RCX_RULES_MAX),) & \
+  status=0; for job in 1 2; do wait -n || status=1; done; test $$status -eq 0
+TRIM_TABLES := ff_func80 ff_func90 ff_shift ss_func80 ss_shift ss_func90_setup
+
+$(BUILD)/trim/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/trim.tcl flow/open_extract.tcl flow/report.tcl flow/rules.tcl \
+  flow/constants.tcl flow/macro_pins.tcl flow/hold_chains.tcl scripts/hold_buffers.tcl scripts/units.tcl scripts/hold_summary.py \
+  $(call GRADE_SDC,80) $(call GRADE_SDC,90) $(SHIFT_SDC_FILE) $(PRE_GLOBAL_ROUTE_TCL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/eco $(@D)/trimmed
+	$(call OPEN_EXTRACT,$(BUILD)/eco/$(TOP).def,$(@D)/eco)
+	$(call HOLD_TABLES,$(@D)/eco/$(TOP).odb,$(@D)/eco,$(@D)/eco,)
+	$(call HOLD_SUMMARY,$(@D)/eco) --not-needed $(@D)/eco/not_needed.txt > $(@D)/eco/summary.txt
+	head -3 $(@D)/eco/summary.txt
+	RESULTS_DIR=$(@D) INPUT_DB=$< TRIM_HEADS=$(@D)/eco/not_needed.txt TRIM_ENDS=$(@D)/removed_ends.txt \
+	  $(PNR) -no_init -threads $(THREADS) -log $(@D)/trim.log -exit flow/trim.tcl
+	$(call OPEN_EXTRACT,$(@D)/$(TOP).def,$(@D)/trimmed)
+	$(call HOLD_TABLES,$(@D)/trimmed/$(TOP).odb,$(@D)/trimmed,$(@D)/trimmed,$(@D)/removed_ends.txt)
+	$(call HOLD_SUMMARY,$(@D)/trimmed) --all-needed $(foreach table,$(TRIM_TABLES),--ends $(table)=$(@D)/trimmed/$(table).ends.tsv) \
+	  > $(@D)/trimmed/summary.txt || { cat $(@D)/trimmed/summary.txt; exit 1; }
+	head -3 $(@D)/trimmed/summary.txt
+	sed -n '/^ends of chains taken out/,$$p' $(@D)/trimmed/summary.txt
+
 # final database, DEF, netlist, constraints, parasitics and abstract; make handoff writes the timing views
-$(BUILD)/final/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/finish.tcl flow/report.tcl flow/rules.tcl
+$(BUILD)/final/$(TOP).odb: $(BUILD)/trim/$(TOP).odb flow/finish.tcl flow/report.tcl flow/rules.tcl
 	mkdir -p $(@D)
 	RESULTS_DIR=$(@D) INPUT_DB=$< $(PNR) -no_init -threads $(THREADS) -log $(@D)/finish.log -exit flow/finish.tcl
 

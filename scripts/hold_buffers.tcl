@@ -16,6 +16,9 @@
 # HOLD_SDC     constraint files, read in order
 # HOLD_DELAY   min (hold, default) or max (setup through the chain)
 # HOLD_CHAINS  the chain table (tab-separated)
+# HOLD_ENDS    optional: a file of pins, one a line (the readers of chains
+#              taken out); HOLD_ENDS_TABLE then gets each pin's worst slack
+#              and the design's worst slack (the row "design")
 set odb $::env(HOLD_ODB)
 set report_file $::env(HOLD_REPORT)
 set timed [expr {[info exists ::env(HOLD_LIBS)] && $::env(HOLD_LIBS) ne ""}]
@@ -180,3 +183,29 @@ foreach chain $rows {
 }
 close $channel
 puts "chains timed: [expr {[llength $chains] - $no_path}] of [llength $chains], $no_path on no constrained path in this mode"
+
+# pins timed one by one, and the design as a whole
+if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
+  set pins [read_names $::env(HOLD_ENDS)]
+  set channel [open $::env(HOLD_ENDS_TABLE) w]
+  puts $channel "pin\tslack"
+  foreach pin $pins {
+    set paths [find_timing_paths -path_delay $delay -to [pin_or_port $pin] -group_path_count 1 -endpoint_path_count 1]
+    set least ""
+    foreach path $paths {
+      if {$least eq "" || [$path slack] < $least} {
+        set least [$path slack]
+      }
+    }
+    puts $channel "$pin\t[expr {$least eq "" ? "no_path" : [format %.4f [expr {$least * 1e9}]]}]"
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [$path slack] < $worst} {
+      set worst [$path slack]
+    }
+  }
+  puts $channel "design\t[expr {$worst eq "" ? "no_path" : [format %.4f [expr {$worst * 1e9}]]}]"
+  close $channel
+  puts "pins timed: [llength $pins]"
+}

@@ -7,6 +7,12 @@ corner (--setup). A chain is needed where any of the hold tables leaves its
 path less than the margin without the chain's delay. A class is the unit and
 clock at each end. Fails on a missing or empty table, a chain that one table
 has and another lacks, or a row that it can't read.
+
+--not-needed FILE writes the head pins of the chains not needed, one a line.
+--all-needed fails where a chain is not needed. --ends NAME=FILE reads the
+pin tables of scripts/hold_buffers.tcl (HOLD_ENDS_TABLE: pins of chains
+taken out, and the design's worst slack) and fails where one is under 0,
+where a table is missing or unreadable, or where it lacks the design row.
 """
 import argparse
 import collections
@@ -28,6 +34,33 @@ def read_table(path):
     return {row["head"]: row for row in rows}
 
 
+def read_ends(path):
+    """pin -> worst slack in ns (None on no path); the row "design" is required"""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL cannot read {path}: {error}")
+    if not lines or lines[0] != "pin\tslack":
+        sys.exit(f"FAIL {path} has no header")
+    table = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 2:
+            sys.exit(f"FAIL {path}: cannot read line {line!r}")
+        pin, slack = fields
+        if slack == "no_path":
+            table[pin] = None
+            continue
+        try:
+            table[pin] = float(slack)
+        except ValueError:
+            sys.exit(f"FAIL {path}: cannot read line {line!r}")
+    if "design" not in table:
+        sys.exit(f"FAIL {path} lacks the design row")
+    return table
+
+
 def number(text):
     return float(text) if text not in ("", None) else None
 
@@ -38,6 +71,9 @@ def main():
     parser.add_argument("--setup", help="chain table timed for setup")
     parser.add_argument("--margin", type=float, required=True, help="hold margin in ns")
     parser.add_argument("--near", type=float, default=0.6, help="setup slack in ns that counts as near")
+    parser.add_argument("--not-needed", help="file for the head pins of the chains not needed")
+    parser.add_argument("--all-needed", action="store_true", help="fail where a chain is not needed")
+    parser.add_argument("--ends", action="append", default=[], help="NAME=FILE, a pin table, hold slack at 0")
     args = parser.parse_args()
 
     tables = {}
@@ -54,8 +90,16 @@ def main():
     if setup is not None and set(setup) != heads:
         sys.exit("FAIL the setup table does not list the same chains")
 
+    ends = []
+    for item in args.ends:
+        name, _, path = item.partition("=")
+        if not path:
+            sys.exit(f"FAIL ends argument {item} is not NAME=FILE")
+        ends.append((name, read_ends(path)))
+
     classes = collections.OrderedDict()
     totals = collections.Counter()
+    not_needed = []
     for head in sorted(heads):
         timed = {name: table[head] for name, table in tables.items() if table[head]["slack"] != "no_path"}
         any_row = next(iter(tables.values()))[head]
@@ -78,6 +122,8 @@ def main():
             entry["needed_buffers"] += length
             totals["needed_chains"] += 1
             totals["needed_buffers"] += length
+        else:
+            not_needed.append(head)
         if without is not None and without < 0:
             totals["needed_at_zero"] += 1
         if without is not None:
@@ -123,6 +169,32 @@ def main():
             cells.append(str(entry["near_buffers"]))
         cells += list(key)
         print("\t".join(cells))
+
+    failed = False
+    if ends:
+        pins = {pin for _, table in ends for pin in table if pin != "design"}
+        print(f"ends of chains taken out: {len(pins)} pins")
+        for name, table in ends:
+            timed = {pin: slack for pin, slack in table.items() if pin != "design" and slack is not None}
+            least = min(timed.items(), key=lambda item: item[1]) if timed else None
+            design = table["design"]
+            print(f"{name}: least {least[1]:.4f} ns at {least[0]}" if least else f"{name}: no pin on a timed path",
+                  f"; design worst {design:.4f} ns" if design is not None else "; design on no timed path")
+            for pin, slack in sorted(timed.items()):
+                if slack < 0:
+                    print(f"FAIL {name}: {pin} slack {slack:.4f} ns")
+                    failed = True
+            if design is not None and design < 0:
+                print(f"FAIL {name}: design worst slack {design:.4f} ns")
+                failed = True
+    if args.not_needed:
+        with open(args.not_needed, "w") as handle:
+            handle.writelines(f"{head}\n" for head in not_needed)
+    if args.all_needed and not_needed:
+        print(f"FAIL {len(not_needed)} chains not needed at {args.margin:.3f} ns: {' '.join(not_needed[:10])}")
+        failed = True
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
