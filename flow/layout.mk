@@ -159,15 +159,11 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balan
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
 
 # hold buffers judged on sign-off's parasitics
-# The router's extraction and the open extractor that sign-off runs read
-# hold apart by up to 0.042 ns at ff on the same wires (Release 1.5
-# record), so the ECO keeps chains at the margin that sign-off's parasitics
-# do not need. The open extractor reads the ECO's DEF with the kit's rules
-# and cut resistances (flow/open_extract.tcl), every chain is timed on it at
-# ff and ss in both modes at both grades, and flow/trim.tcl takes out those
-# that keep the margin without their buffer. The result is extracted and
-# timed again: every chain left must be needed at the margin, and the
-# removed chains' readers and the whole design must keep hold and setup.
+# The router's extraction reads hold up to 0.042 ns apart from the open
+# extractor that sign-off runs, so the ECO keeps some chains that sign-off's
+# parasitics do not need. Every chain is timed again on the open
+# extractor's parasitics of the ECO's layout, those that keep the margin
+# without their buffer are taken out, and the result is timed again.
 KIT_CUTS := $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
 # $(call OPEN_EXTRACT_CORNER,DEF,OUT,CORNER,RULES,ODB)
 OPEN_EXTRACT_CORNER = EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" EXTRACT_DEF=$(1) EXTRACT_CUTS=$(KIT_CUTS) \

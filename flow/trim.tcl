@@ -1,13 +1,3 @@
-# hold buffers that sign-off's parasitics show are not needed
-# The ECO judges each hold-buffer chain on the router's extraction, at the
-# margin that covers the difference to sign-off's. The make rule times the
-# ECO's chains again on the open extractor's parasitics of the same layout,
-# which are sign-off's (flow/open_extract.tcl), and lists those whose paths
-# keep the margin without them (TRIM_HEADS, one chain head pin a line).
-# Here they are taken out and their drivers' nets are routed again, with
-# every clock trunk held. The rule then extracts and times the result again
-# and holds the readers of the removed chains (TRIM_ENDS, written here) to
-# hold at every corner and mode.
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] constants.tcl]
 source [file join [file dirname [info script]] macro_pins.tcl]
@@ -33,13 +23,12 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
-# the route hook keeps every trunk, delay cells' outputs and gate outputs
-# included, to its layers
+# trunks for the route hook, delay cells' and gates' outputs included
 set ::clock_trunk_nets [clock_trunk_nets -gates]
 
 set heads [read_names $::env(TRIM_HEADS)]
 
-# the chains named, each found by its head
+# chains named by their heads
 set wanted [dict create]
 foreach head $heads {
   dict set wanted $head 1
@@ -52,7 +41,7 @@ foreach chain [hold_chains] {
   set head [dict get $chain head]
   if {![dict exists $wanted $head]} continue
   dict unset wanted $head
-  # every port keeps its own buffer, as in the ECO
+  # every port keeps its own buffer
   if {[dict get $chain port]} {
     incr kept_ports
     continue
@@ -79,6 +68,8 @@ foreach end [lsort -unique $ends] {
 }
 close $channel
 
+# removal and reroute
+# The drivers' nets are routed again with every clock trunk held.
 set nets {}
 if {[llength $removed] > 0} {
   remove_buffers [get_cells $removed]
@@ -118,9 +109,9 @@ if {$antennas != 0} {
 write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 
-# checks on the router's extraction: setup and hold at 0, since the
-# removed paths keep the margin only on sign-off's parasitics, which the
-# make rule reads next; design rules, ports and constants as after the ECO
+# checks on the router's extraction
+# Hold is held to 0 here, not to the margin, because the chains were taken
+# out on sign-off's parasitics, on which the make rule times the result next.
 foreach scene {slow fast} rules [list $::env(RCX_RULES_MAX) $::env(RCX_RULES_MIN)] {
   extract_parasitics -ext_model_file $rules
   write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$scene.spef
