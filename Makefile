@@ -136,8 +136,8 @@ hold-buffers: $(call GRADE_SDC,80) $(call GRADE_SDC,90)
 # the summary on two small tables: one chain needed and one not at the
 # layout's margin, and a failure where a table lacks a chain; the list of
 # chains not needed, and failures on a removed chain's end or the design
-# under 0, a pin table without its design row or missing, and a chain not
-# needed under --all-needed
+# under 0 or untimed, a pin table without its design row or missing, and a
+# chain not needed under --all-needed; a port's chain counts as needed
 hold-summary-test:
 	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) \
 	  | tee $(BUILD)/hold_summary_case.txt
@@ -149,18 +149,23 @@ hold-summary-test:
 	grep -q '^FAIL table ff_shift does not list the same chains' $(BUILD)/hold_summary_bad.txt
 	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) \
 	  --not-needed $(BUILD)/hold_summary_not_needed.txt --ends ff_func=tests/cases/hold/ends_good.tsv \
-	  | tee $(BUILD)/hold_summary_ends.txt
+	  --ends ff_shift=tests/cases/hold/ends_good_shift.tsv | tee $(BUILD)/hold_summary_ends.txt
 	test "$$(cat $(BUILD)/hold_summary_not_needed.txt)" = hold2/A
 	grep -q '^ff_func: least 0.0426 ns at u_b.e_reg/D ; design worst 0.0375 ns' $(BUILD)/hold_summary_ends.txt
 	for case in "--ends ff_func=tests/cases/hold/ends_negative.tsv:^FAIL ff_func: u_b.e_reg/D slack -0.0021 ns" \
 	  "--ends ff_func=tests/cases/hold/ends_design_negative.tsv:^FAIL ff_func: design worst slack -0.0100 ns" \
 	  "--ends ff_func=tests/cases/hold/ends_no_design.tsv:^FAIL .* lacks the design row" \
+	  "--ends ff_func=tests/cases/hold/ends_untimed.tsv:^FAIL u_b.e_reg/D is on no timed path in any table" \
+	  "--ends ff_func=tests/cases/hold/ends_design_untimed.tsv:^FAIL ff_func: the design has no timed path" \
 	  "--ends ff_func=tests/cases/hold/missing.tsv:^FAIL cannot read" \
 	  "--all-needed:^FAIL 1 chains not needed at $(HOLD_MARGIN) ns: hold2/A"; do \
 	  if python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func.tsv --margin $(HOLD_MARGIN) $${case%%:*} \
 	    > $(BUILD)/hold_summary_bad.txt 2>&1; then echo "the hold summary passed with $${case%%:*}"; exit 1; fi; \
 	  cat $(BUILD)/hold_summary_bad.txt; grep -q "$${case#*:}" $(BUILD)/hold_summary_bad.txt; \
 	done
+	python3 scripts/hold_summary.py ff_func=tests/cases/hold/ff_func_port.tsv --margin $(HOLD_MARGIN) --all-needed \
+	  | tee $(BUILD)/hold_summary_port.txt
+	grep -q '^chains that a port drives or reads, counted as needed: 1, 1 of them' $(BUILD)/hold_summary_port.txt
 
 clean:
 	rm -rf $(BUILD)/*

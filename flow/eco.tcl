@@ -62,25 +62,6 @@ proc design_rule_violations {} {
     + [sta::max_fanout_violation_count]}
 }
 
-# scan_en and test_mode trees
-# Both modes hold these ports by case analysis, which hides their trees'
-# slew from the counts and from repair, while sign-off judges it. The case
-# is lifted for both.
-proc lift_test_ports {} {
-  foreach mode {shift func} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  set_mode func
-}
-
-proc hold_test_ports {} {
-  set_mode shift
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
-  set_mode func
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-
 proc tree_nets {net} {
   global repeater_pattern inverter_pattern
   set nets [list $net]

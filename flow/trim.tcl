@@ -48,25 +48,10 @@ foreach chain [hold_chains] {
   }
   lappend removed {*}[lmap inst [dict get $chain buffers] { $inst getName }]
   lappend drivers [dict get $chain driver]
-  foreach tail [dict get $chain tails] {
-    set inst [$block findInst [file dirname $tail]]
-    set net [[$inst findITerm [file tail $tail]] getNet]
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && ![is_hold [$term getInst]]} {
-        lappend ends [pin_name $term]
-      }
-    }
-  }
 }
 if {[dict size $wanted] > 0} {
   error "[dict size $wanted] chain heads are not the head of a hold-buffer chain: [lrange [dict keys $wanted] 0 9]"
 }
-
-set channel [open $::env(TRIM_ENDS) w]
-foreach end [lsort -unique $ends] {
-  puts $channel $end
-}
-close $channel
 
 # removal and reroute
 # The drivers' nets are routed again with every clock trunk held.
@@ -82,6 +67,15 @@ if {[llength $removed] > 0} {
     lappend nets [[[$inst findITerm [file tail $driver]] getNet] getName]
   }
   set nets [lsort -unique $nets]
+  # every reader of a rerouted net is timed again, the chains' own and the
+  # driver's other loads
+  foreach name $nets {
+    foreach term [[$block findNet $name] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend ends [pin_name $term]
+      }
+    }
+  }
 
   global_route -start_incremental
   foreach name $nets {
@@ -98,8 +92,16 @@ if {[llength $removed] > 0} {
   detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   release_nets $held
+  if {[file size $::env(RESULTS_DIR)/drc.rpt] > 0} {
+    error "the router left violations after the trim ($::env(RESULTS_DIR)/drc.rpt)"
+  }
 }
-puts [format "trim: %d chains named, %d taken out (%d buffers), %d kept for a port; %d nets routed again, %d reader pins" \
+set channel [open $::env(TRIM_ENDS) w]
+foreach end [lsort -unique $ends] {
+  puts $channel $end
+}
+close $channel
+puts [format "trim: %d chains named, %d taken out (%d buffers), %d kept for a port; %d nets routed again, %d reader pins on them" \
   [llength $heads] [llength $drivers] [llength $removed] $kept_ports [llength $nets] [llength [lsort -unique $ends]]]
 
 set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
@@ -127,8 +129,11 @@ puts [format "trim: worst setup %.3f ns, worst hold %.3f ns over both modes and 
 if {$setup < 0 || $hold < 0} {
   error "timing fails after the trim: worst setup $setup ns, worst hold $hold ns"
 }
+# the test ports' trees are counted too, as in the ECO
+lift_test_ports
 set rules [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
+hold_test_ports
 if {$rules > 0} {
   error "$rules design rule violations after the trim"
 }

@@ -47,6 +47,17 @@ if {$timed} {
     if {$dividers} {
       sta::set_path_divider /
     }
+    # every routed net must have its parasitics
+    set routed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr routed
+      }
+    }
+    set extracted [exec grep -c {^\*D_NET} $::env(HOLD_SPEF)]
+    if {$extracted < $routed} {
+      error "$::env(HOLD_SPEF) holds $extracted nets of the layout's $routed routed nets"
+    }
   }
   set ::clock_tree_built 1
   foreach file $::env(HOLD_SDC) {
@@ -127,7 +138,7 @@ if {!$timed} {
 # each chain timed through its ends; the end that keeps the least slack
 # without the chain (hold), or the least slack (setup), stands for it
 set channel [open $::env(HOLD_CHAINS) w]
-puts $channel [join {head tail length driver readers from_unit to_units start end launch_clock capture_clock \
+puts $channel [join {head tail length driver readers from_unit to_units port start end launch_clock capture_clock \
   slack chain_delay slack_without launch_arrival capture_arrival common_pin launch_branch capture_branch \
   launch_cells capture_cells} \t]
 set no_path 0
@@ -135,7 +146,7 @@ foreach chain $rows {
   set head [dict get $chain head]
   set fields [list $head [join [dict get $chain tails] ,] [llength [dict get $chain buffers]] [dict get $chain driver] \
     [join [lmap reader [dict get $chain readers] { string map {\\ {}} [$reader getName] }] ,] \
-    [dict get $chain from_unit] [dict get $chain to_units]]
+    [dict get $chain from_unit] [dict get $chain to_units] [dict get $chain port]]
   set best ""
   foreach tail [dict get $chain tails] {
     set timing [chain_end_timing $head $tail "" $delay]
@@ -190,7 +201,11 @@ if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
   set channel [open $::env(HOLD_ENDS_TABLE) w]
   puts $channel "pin\tslack"
   foreach pin $pins {
+    # a reader that is no endpoint is timed through
     set paths [find_timing_paths -path_delay $delay -to [pin_or_port $pin] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      set paths [find_timing_paths -path_delay $delay -through [pin_or_port $pin] -group_path_count 1 -endpoint_path_count 1]
+    }
     set least ""
     foreach path $paths {
       if {$least eq "" || [$path slack] < $least} {

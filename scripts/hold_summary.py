@@ -8,11 +8,14 @@ path less than the margin without the chain's delay. A class is the unit and
 clock at each end. Fails on a missing or empty table, a chain that one table
 has and another lacks, or a row that it can't read.
 
---not-needed FILE writes the head pins of the chains not needed, one a line.
+A chain that a port drives or reads counts as needed, since every port keeps
+its own buffer. --not-needed FILE writes the head pins of the chains not
+needed, one a line.
 --all-needed fails where a chain is not needed. --ends NAME=FILE reads the
 pin tables of scripts/hold_buffers.tcl (HOLD_ENDS_TABLE: pins of chains
 taken out, and the design's worst slack) and fails where one is under 0,
-where a table is missing or unreadable, or where it lacks the design row.
+where a pin is on no timed path in any table or the design in one, where a
+table is missing or unreadable, or where it lacks the design row.
 """
 import argparse
 import collections
@@ -100,6 +103,7 @@ def main():
     classes = collections.OrderedDict()
     totals = collections.Counter()
     not_needed = []
+    failed = False
     for head in sorted(heads):
         timed = {name: table[head] for name, table in tables.items() if table[head]["slack"] != "no_path"}
         any_row = next(iter(tables.values()))[head]
@@ -117,6 +121,12 @@ def main():
         totals["chains"] += 1
         totals["buffers"] += length
         needed = without is not None and without < args.margin
+        if any_row.get("port") == "1":
+            # every port keeps its own buffer
+            totals["port_chains"] += 1
+            if not needed:
+                totals["port_not_needed"] += 1
+                needed = True
         if needed:
             entry["needed_chains"] += 1
             entry["needed_buffers"] += length
@@ -146,6 +156,9 @@ def main():
           f"{totals['buffers'] - totals['needed_buffers']} buffers in {totals['chains'] - totals['needed_chains']} chains")
     print(f"chains whose paths would fail hold without them (slack under 0 on these parasitics): "
           f"{totals['needed_at_zero']}")
+    if totals["port_chains"]:
+        print(f"chains that a port drives or reads, counted as needed: {totals['port_chains']}, "
+              f"{totals['port_not_needed']} of them keeping the margin without the chain")
     if setup is not None:
         print(f"hold buffers on paths within {args.near:.2f} ns of setup: {totals['near_buffers']}")
     names = list(tables)
@@ -170,10 +183,13 @@ def main():
         cells += list(key)
         print("\t".join(cells))
 
-    failed = False
     if ends:
         pins = {pin for _, table in ends for pin in table if pin != "design"}
         print(f"ends of chains taken out: {len(pins)} pins")
+        for pin in sorted(pins):
+            if all(table.get(pin) is None for _, table in ends):
+                print(f"FAIL {pin} is on no timed path in any table")
+                failed = True
         for name, table in ends:
             timed = {pin: slack for pin, slack in table.items() if pin != "design" and slack is not None}
             least = min(timed.items(), key=lambda item: item[1]) if timed else None
@@ -184,7 +200,10 @@ def main():
                 if slack < 0:
                     print(f"FAIL {name}: {pin} slack {slack:.4f} ns")
                     failed = True
-            if design is not None and design < 0:
+            if design is None:
+                print(f"FAIL {name}: the design has no timed path")
+                failed = True
+            elif design < 0:
                 print(f"FAIL {name}: design worst slack {design:.4f} ns")
                 failed = True
     if args.not_needed:
