@@ -244,8 +244,10 @@ These measures of the layout flow follow from sign-off findings and trials:
   the count copies' branch, which captures from clk_core in shift mode and
   keeps its own arrival (Release 1.5).
 * Hold is repaired only at the ends under 0.043 ns, at the clock tree stage
-  and on global routes, and every ECO round takes out the hold buffers that
-  its routed wires show are not needed (Release 1.5).
+  and on global routes, every ECO round takes out the hold buffers that
+  its routed wires show are not needed, and the trim stage after the ECO
+  takes out those that sign-off's parasitics show are not needed
+  (Release 1.5).
 * The floorplan holds the die at 3,181.36 x 1,988.32 um, release 1.3's, so
   that a new netlist changes only the utilization and every pin stays where
   integration has it.
@@ -630,7 +632,14 @@ so the margin covers only the difference between the layout's extraction
 and sign-off's at ff. On the 2,426 chains' paths of release 1.4, sign-off
 read at most 0.0424 ns less hold slack than the layout's own extraction
 (median 0.009 ns less, at most 0.029 ns more), so ``HOLD_MARGIN`` is
-0.043 ns at every stage.
+0.043 ns at every stage that judges hold on the router's extraction. The
+trim stage judges on sign-off's own parasitics, where that gap is 0. It
+counts a chain needed at the same margin, as the release goal does, and
+holds the result to 0 there, the sign-off's bar. A removed chain's path can
+then keep a little less than the margin, because the estimate without the
+chain takes the driver's load and the reader's slew as they were with it
+(0.0457 ns estimated and 0.0426 ns after the reroute on one path of trial
+t1).
 
 Measures
 ~~~~~~~~
@@ -647,6 +656,18 @@ Measures
   round's clock balance moves branches, so a chain judged before it can be
   needed no longer (Design review, W2). A chain that a port drives or reads
   stays.
+* After the ECO, the trim stage judges the chains again on the parasitics
+  that sign-off reads. The router's extraction and sign-off's differ in both
+  directions on the same wires, and the margin bounds only the side on which
+  sign-off reads less, so the ECO kept two chains whose paths leave 0.041 ns
+  on its own extraction and 0.046 ns on sign-off's. The open extractor reads
+  the ECO's layout with the kit's RC rules and cut resistances, which gives
+  sign-off's parasitics, every chain is timed on it at ff and ss in both
+  modes at both grades, and the chains whose paths keep the margin without
+  them are taken out and their drivers' nets routed again. The result is
+  extracted and timed the same way, and the stage stops unless every chain
+  left is needed at the margin and the removed chains' readers and the
+  whole design keep hold and setup.
 * A branch of hclk whose registers capture from clk_core in shift mode keeps
   its own arrival: the balance gives it no delay cells and takes out those
   ahead of it (``CLOCK_CROSSING_HEADS``, the count copies' gate). In
