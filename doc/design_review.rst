@@ -7,10 +7,11 @@ of the plan, S1 to S6 from a second one, T1 to T4 from the review of
 release 1.2's change to the line pattern at the triggers and gates, which
 worked cases through the specification and the patch alone, U1 to U9
 from the review of release 1.3's clock and gating plan, V1 to V4 from
-the review of release 1.4's speed grade and W1 to W10 from the review of
-release 1.5's hold repair, each of which worked cases through the
-requirements, the specification and the change alone, the last one with
-timing runs of its own on trial h5's sign-off database. G1 and G2 come
+the review of release 1.4's speed grade, W1 to W10 from the review of
+release 1.5's hold repair and X1 to X9 from the review of its trim stage,
+each of which worked cases through the requirements, the specification and
+the change alone, the last two with timing runs of their own (on trial h5's
+and trial t1's sign-off databases). G1 and G2 come
 from a review of the speed grade's budgets against release 1.3's figures. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
@@ -394,3 +395,74 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - It is the bad-input case that every check the project writes must
        fail once; it takes a second.
      - CI
+   * - X1
+     - The trim took out ``hold14466`` on an estimate of 0.0457 ns without
+       it, and the path into ``u_stream.entry_gen[1].data_q[245]`` keeps
+       0.0426 ns at ff on sign-off's parasitics after the reroute, under the
+       0.043 ns margin, which the specification gave for every stage. The
+       estimate keeps the driver's load and the reader's slew as they were
+       (launch 5.7 ps earlier, hold requirement 2.8 ps lower).
+     - serious
+     - The specification now says that the margin applies where hold is
+       judged on the router's extraction, and that the trim holds its
+       result to 0 on sign-off's parasitics, where the extraction gap is 0.
+       The release goal counts chains needed by the same estimate, so the
+       trim decides by it. An ECO run on a trimmed layout would judge these
+       ends at the margin again.
+     - trim stage summary, sign-off hold at ff
+   * - X2
+     - A removed chain's reader that is no path endpoint was timed with
+       ``-to`` only and gave no path, and a pin or a design with no timed
+       path passed the summary.
+     - serious
+     - Such a reader is timed through, and the summary fails on a pin that
+       is on no timed path in every table and on a design with no timed
+       path.
+     - ``make hold-summary-test`` cases ``ends_untimed`` and
+       ``ends_design_untimed``
+   * - X3
+     - Only the chains' own readers were timed again, though the driver's
+       other loads on the rerouted net lost 2.5 to 7.0 ps
+       (``u_stream.entry_gen[1].data_q[245]/SCD`` 0.0710 to 0.0640 ns).
+     - minor
+     - Every input pin on a rerouted net is timed again (6 pins in trial t1,
+       least +0.0426 ns at ff).
+     - trim stage summary
+   * - X4
+     - A chain that a port drives or reads could be listed as not needed,
+       which the trim keeps, and the stage would then fail its own check.
+     - minor
+     - The chain tables carry a port column, and such a chain counts as
+       needed, with a count of its own in the summary.
+     - ``make hold-summary-test`` case ``ff_func_port``
+   * - X5
+     - The router's DRC report after the trim's reroute was not read.
+     - minor
+     - The trim stops on a report that is not empty or missing.
+     - trim log
+   * - X6
+     - The trim counted slew, capacitance and fanout violations with
+       ``scan_en`` and ``test_mode`` held by case analysis, which the ECO
+       lifts for the count.
+     - minor
+     - The trim lifts the case for the count, with the ECO's procedures.
+     - trim log
+   * - X7
+     - A SPEF of 1,000 of the layout's 50,027 nets ran through the chain
+       timing without an error and judged a needed chain (``hold14209``,
+       0.0421 ns) at 0.0841 ns.
+     - minor
+     - The chain timing stops where the parasitics hold fewer nets than the
+       layout has routed nets (that SPEF now fails).
+     - manual run on trial t1's tables
+   * - X8
+     - The pending row ``hold_buffers`` was taken out on trial t1, whose
+       sign-off runs were partial.
+     - minor
+     - The release run judges it, and the record gives its figures.
+     - release run
+   * - X9
+     - The change did not describe the trim stage in the specification.
+     - minor
+     - Release 1.5's measures and layout rules now describe it.
+     - review

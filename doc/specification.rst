@@ -639,7 +639,8 @@ holds the result to 0 there, the sign-off's bar. A removed chain's path can
 then keep a little less than the margin, because the estimate without the
 chain takes the driver's load and the reader's slew as they were with it
 (0.0457 ns estimated and 0.0426 ns after the reroute on one path of trial
-t1).
+t1). An ECO run on a trimmed layout would judge such ends at the margin on
+its own extraction again.
 
 Measures
 ~~~~~~~~
@@ -687,14 +688,15 @@ captures, so the test protocol is unchanged; the integration notes now state
 the 50 ps that the tester may leave between the two clock pins (Design
 review, W6). No RTL changed.
 
-Release 1.5 is commit 44e4b65. Its run from a clean checkout signed off both
+Release 1.5 is commit c5e5684. Its run from a clean checkout signed off both
 grades (SIGNOFF PASS, 30 checks at 80 MHz with the power goals and 29 at
-90 MHz) with 9 hold buffers: setup +1.576 ns at 80 MHz and +0.229 ns at
-90 MHz, hold +0.037 ns at ff, 96.30 mW at the 80 MHz workload (13.10 mW in
-the clock networks) and clk_core insertion and skew at ss of 3.343 ns and
-0.316 ns (runs/signoff_release_1_5.rst). Seven of the nine are needed at the
-margin on sign-off's parasitics; the other two leave their paths 0.046 ns
-there and 0.041 ns on the layout's extraction.
+90 MHz) with 7 hold buffers, each needed at the margin on sign-off's
+parasitics: setup +1.576 ns at 80 MHz and +0.229 ns at 90 MHz, hold
++0.037 ns at ff, 96.30 mW at the 80 MHz workload (13.10 mW in the clock
+networks) and clk_core insertion and skew at ss of 3.343 ns and 0.316 ns
+(runs/signoff_release_1_5.rst). Its first build, commit 44e4b65, had no
+trim stage and kept 9, of which 2 leave their paths 0.046 ns on sign-off's
+parasitics and 0.041 ns on the router's extraction.
 
 Not done
 ~~~~~~~~

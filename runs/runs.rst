@@ -403,7 +403,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - release 1.5, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
+   * - release 1.5's first build, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
      - 44e4b65
      - GDS, sign-off, hand-off
      - +1.576
@@ -413,8 +413,38 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.1%
-   * - release 1.5, the same layout at 90 MHz
+   * - release 1.5's first build, the same layout at 90 MHz
      - 44e4b65
+     - sign-off, hand-off
+     - +0.229
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46.1%
+   * - t1: the first build's ECO, then the trim stage on sign-off's parasitics (7 hold buffers)
+     - 8ce5bac
+     - GDS, sign-off slack
+     - +0.229
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46.1%
+   * - release 1.5, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
+     - c5e5684
+     - GDS, sign-off, hand-off
+     - +1.576
+     - 0
+     -
+     - +0.037 (ff)
+     - 0
+     - 0
+     - 46.1%
+   * - release 1.5, the same layout at 90 MHz
+     - c5e5684
      - sign-off, hand-off
      - +0.229
      - 0

@@ -3,7 +3,7 @@ mallet_pie,bench_lanes,12
 mallet_pie,bench_line_latency_cycles,9
 mallet_pie,bench_photons_lost,0
 mallet_pie,bench_pixel_cycles,6
-mallet_pie,cell_area_um2,552347
+mallet_pie,cell_area_um2,552340
 mallet_pie,core_area_um2,6.27276e+06
 mallet_pie,die_area_um2,6.32556e+06
 mallet_pie,excepted_endpoints,8764
@@ -16,12 +16,12 @@ mallet_pie,power_mw,96.2962
 mallet_pie,setup_slack_ns,1.57629
 mallet_pie,synth_cells,38065
 mallet_pie,timed_endpoints,48262
-mallet_pie,wire_length_um,3.08488e+06
+mallet_pie,wire_length_um,3.08487e+06
 mallet_pie_90,bench_lanes,12
 mallet_pie_90,bench_line_latency_cycles,9
 mallet_pie_90,bench_photons_lost,0
 mallet_pie_90,bench_pixel_cycles,6
-mallet_pie_90,cell_area_um2,552347
+mallet_pie_90,cell_area_um2,552340
 mallet_pie_90,core_area_um2,6.27276e+06
 mallet_pie_90,die_area_um2,6.32556e+06
 mallet_pie_90,excepted_endpoints,8764
@@ -34,7 +34,7 @@ mallet_pie_90,power_mw,102.06
 mallet_pie_90,setup_slack_ns,0.228956
 mallet_pie_90,synth_cells,38065
 mallet_pie_90,timed_endpoints,48262
-mallet_pie_90,wire_length_um,3.08488e+06
+mallet_pie_90,wire_length_um,3.08487e+06
 mallet_pie_eco,bench_lanes,12
 mallet_pie_eco,bench_line_latency_cycles,9
 mallet_pie_eco,bench_photons_lost,0

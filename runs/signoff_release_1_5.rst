@@ -6,7 +6,7 @@ constraints of both grades, floorplan and die, in which hold is repaired on
 the wires that sign-off judges (Specification, Release 1.5). Release 1.4
 left 3,178 hold buffers, 8% of the block's cells.
 
-Release 1.5 is commit 44e4b65. ``make signoff THREADS=8
+Release 1.5 is commit c5e5684. ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` ran in a fresh clone of it with an empty build
 folder, then ``make handoff``, ``signoff run --release`` for each
 configuration and ``make hold-buffers`` on the same build::
@@ -31,17 +31,26 @@ configuration and ``make hold-buffers`` on the same build::
         (record 20 of 20, faults 4 of 4)
   signoff run --release, 90 MHz: SIGNOFF PASS mallet_pie_90: 30 passed
         (record 20 of 20)
-  hold buffers 9 in 9 chains; needed at 0.043 ns: 7 buffers in 7 chains;
-        not needed: 2 buffers in 2 chains
+  hold buffers 7 in 7 chains; needed at 0.043 ns: 7 buffers in 7 chains;
+        not needed: 0 buffers in 0 chains
   chains whose paths would fail hold without them (slack under 0 on these
         parasitics): 0
 
-The whole ``make signoff`` took 95.9 minutes with both sign-offs and the
-project's checks (the flow from synthesis to GDS 7.0 of them), ``make
-handoff`` 2.6 minutes, and ``signoff run --release`` 45.4 minutes at 80 MHz
-and 41.4 at 90 MHz. The release build's final DEF is that of trials h6 and
-h7, byte for byte, and its placement that of release 1.4. The routed picture of the release build
-is runs/routed_1_5.png (``make routed-picture``).
+The whole ``make signoff`` took 96.5 minutes with both sign-offs and the
+project's checks (the flow from synthesis to GDS 9.2 of them, the trim
+stage about 2 of those), ``make handoff`` 2.0 minutes, and ``signoff run
+--release`` 31.2 minutes at 80 MHz and 31.1 at 90 MHz. The release build's final DEF is that of trial t1,
+byte for byte, and its placement that of release 1.4. The routed picture of
+the release build is runs/routed_1_5.png (``make routed-picture``).
+
+The first build of release 1.5, commit 44e4b65, had no trim stage. Its own
+run from a clean checkout passed every bar above with the same sign-off
+figures to the digits shown (30 and 29 checks, release runs of 31 and 30
+checks with record 20 of 20, hand-off read back to 2.5 ps and 9.7 ps), but
+left 9 hold buffers in 9 chains, of which 7 were needed at the 0.043 ns
+margin on sign-off's parasitics and 2 were not (0.046 ns without them). Its
+``make signoff`` took 95.9 minutes (the flow from synthesis to GDS 7.0 of
+them), ``make handoff`` 2.6 and the release runs 45.4 and 41.4 minutes.
 
 Analysis
 --------
@@ -152,7 +161,8 @@ Trials
 ------
 
 Each trial started from release 1.4's synthesis, floorplan and placement
-(the same netlist and placement, byte for byte), and was judged by the
+(the same netlist and placement, byte for byte; trial t1 from the ECO
+database of the first build), and was judged by the
 sign-off's slack, electrical, antenna, clocks and power checks with their
 own output folders. Hold buffers are those of the final database; setup is
 the sign-off's worst at ss, hold its worst at ff.
@@ -183,11 +193,53 @@ h6      h5, chains judged again in every ECO        9         +0.229    +1.576  
                                                                                             check passed
 h7      h6, the review's fixes to the trim and      9         --        --        --        the same ECO and final DEF as h6, byte for
         the ECO's final hold check                                                          byte
+t1      h7 (the first build's ECO), then the trim   7         +0.229    +1.576    +0.037    2 of 9 chains taken out on sign-off's
+        stage on sign-off's parasitics                                                      parasitics, 7 of 7 left needed; removed
+                                                                                            ends +0.0426 ns at ff; 96.30 mW
 ======  ==========================================  ========  ========  ========  ========  ==========================================
 
 The latest clk_core sink at ss was ``u_drain.word_gen[3].word_q[23]``,
 below the drain word gate of bank 3, in trials h3 (3.401 ns) and h4
 (3.343 ns), where release 1.4 had ``u_drain.out_words[252]`` (3.361 ns).
+
+Trim stage
+----------
+
+The first build's two chains that are not needed lie between
+``u_xtalk.result_gen[15]`` and ``u_stream.entry_gen[1]``. The ECO judged
+them on the router's extraction, which leaves their paths 0.041 ns without
+the buffer in its four-scene session, against 0.0457 and 0.0461 ns on
+sign-off's parasitics. On sign-off's database in a one-corner session the
+router's parasitics of the same layout gave 0.0430 ns, so the two
+extractions differ by about 3 ps on these paths, in the direction opposite
+to the one that the margin bounds. The open extractor, reading the first
+build's final DEF with the kit's min rules and the kit's cut resistances
+(its typical parameters: mcon 9.3, via 4.5, via2 and via3 3.41 and via4
+0.38 ohms a cut), wrote a SPEF equal to sign-off's but for its date. The
+router cannot see those figures, so a stage after the ECO times every chain
+on the open extractor's parasitics of the ECO's DEF at ff and ss in both
+modes at both grades, takes out the chains that keep the margin without
+them, reroutes their drivers' nets with every trunk held, and extracts and
+times the result again (``make trim``, Specification, Release 1.5)::
+
+  hold buffers 9 in 9 chains; needed at 0.043 ns: 7 buffers in 7 chains;
+        not needed: 2 buffers in 2 chains
+  trim: 2 chains named, 2 taken out (2 buffers), 0 kept for a port; 2 nets
+        routed again, 6 reader pins on them
+  hold buffers 7 in 7 chains; needed at 0.043 ns: 7 buffers in 7 chains;
+        not needed: 0 buffers in 0 chains
+  ff_func80: least 0.0426 ns at u_stream.entry_gen[1].data_q[245]$_DFF_P_/D
+        ; design worst 0.0375 ns
+  ss_func90_setup: least 9.3263 ns at
+        u_stream.entry_gen[0].data_q[185]$_DFF_P_/SCD ; design worst 0.2290 ns
+
+The estimate without a chain takes the driver's load and the reader's slew
+as they were, so ``data_q[245]`` kept 0.0426 ns where 0.0457 ns was
+estimated (its driver's lighter load launches 5.7 ps earlier, and the
+slower edge at D lowers the hold requirement by 2.8 ps), and ``data_q[249]``
+kept 0.0473 ns against 0.0461 ns. The stage holds the result to 0 on
+sign-off's parasitics, where the gap that the margin covers is 0. The stage
+took under 3 minutes in the trial, with the final stage and the GDS.
 
 Review of the change
 --------------------
@@ -201,7 +253,18 @@ both clocks as one source holds only while the tester's two clock pins stay
 within the hold uncertainty of each other (now required in the integration
 notes, Shift mode). The trim's single judgement before the first balance,
 its choice of path group and its unchecked removals were fixed before the
-release run (trials h6 and h7).
+first build's release run (trials h6 and h7).
+
+A second review, given the same documents and the trim stage, worked its
+cases through trial t1 with timing runs of its own (Design review, X1 to
+X9). It found the removed path at 0.0426 ns, under the margin that the
+specification gave for every stage (the specification now says where the
+margin applies), readers that are no path endpoint timed with no path and
+passed, the driver's other loads left untimed, and incomplete parasitics
+not noticed. These were fixed before the release run, and trial t1 gave the
+same final DEF after the fixes. On trial t1 it found its own tables and
+summary equal to those of ``make hold-buffers`` on the sign-off run, and
+every one of the 50,027 nets' parasitics equal to sign-off's at ff and ss.
 
 Before and after
 ----------------
@@ -211,11 +274,11 @@ are from its release run (runs/signoff_release_1_4.rst), its hold-buffer
 classes from the analysis above.
 
 =====================================  ==========================  ==========================
-Figure                                 Release 1.4 (52c826a)       Release 1.5 (44e4b65)
+Figure                                 Release 1.4 (52c826a)       Release 1.5 (c5e5684)
 =====================================  ==========================  ==========================
-hold buffers                           3,178 in 2,426 chains       9 in 9 chains
+hold buffers                           3,178 in 2,426 chains       7 in 7 chains
   hclk to clk_core (settings words)    733                         0
-  ``u_xtalk`` to ``u_stream``          597                         2
+  ``u_xtalk`` to ``u_stream``          597                         0 (2 before the trim)
   between ``u_status`` groups          429                         0
   within hclk, ``u_ahb``               525                         3 (count copies' scan
                                                                    hops)
@@ -224,7 +287,7 @@ hold buffers                           3,178 in 2,426 chains       9 in 9 chains
   synchronizers)                                                   stages)
   other clk_core classes               332                         0
 needed at 0.043 ns, sign-off RC        312 in 278 chains           7 in 7 chains
-not needed at 0.043 ns                 2,866 in 2,148 chains       2 in 2 chains (0.046 ns)
+not needed at 0.043 ns                 2,866 in 2,148 chains       0
 needed at 0, sign-off RC               252 chains                  0
 on paths within 0.6 ns of 90 MHz       0                           0
 hold WNS func, ss / tt / ff            +0.425 / +0.158 / +0.076    +0.344 / +0.116 / +0.037
@@ -233,7 +296,7 @@ hold WNS shift, ss / tt / ff           +0.425 / +0.158 / +0.076    +0.296 / +0.1
 setup WNS / TNS at ss, 90 MHz          +0.205 / 0 ns               +0.229 / 0 ns
 setup WNS / TNS at ss, 80 MHz          +1.552 / 0 ns               +1.576 / 0 ns
 endpoints within 0.6 ns at 90 MHz      93                          82
-placed cells, utilization              51,041, 46.36%              47,872, 46.12%
+placed cells, utilization              51,041, 46.36%              47,870, 46.12%
 power at 80 MHz, clock networks        96.34 mW, 13.12 mW          96.30 mW, 13.10 mW
 power at 90 MHz, clock networks        102.11 mW, 14.62 mW         102.06 mW, 14.59 mW
 clk_core insertion / skew, ss          3.361 / 0.322 ns            3.343 / 0.316 ns
@@ -258,14 +321,9 @@ lie under 0.043 ns and none under 0. The other 199 pins were not timed,
 because the script that listed them read some routing points of the DEF as
 pins.
 
-The two chains that are not needed at the margin on sign-off's parasitics
-lie between ``u_xtalk.result_gen[15]`` and ``u_stream.entry_gen[1]``. The
-layout's extraction, on which the ECO judged them, leaves their paths
-0.041 ns without the buffer, and sign-off 0.046 ns: on these paths sign-off
-reads 5 ps more than the layout, where on most it reads less. An
-extraction of the layout with the via resistances that sign-off sets gave
-0.038 ns on both, so the difference does not come from the vias; it was
-not traced further.
+The first build's figures equal these but for its two chains from
+``u_xtalk`` to ``u_stream`` and two more placed cells (47,872), and its
+power, setup, hold and clock figures are the same to the digits shown.
 
 What failed or went unchecked
 -----------------------------
@@ -274,19 +332,24 @@ What failed or went unchecked
   could not mend, after its new clock tree stage moved the trunks' routes;
   the cause was not pursued, since keeping the repair at the clock tree
   stage (trial h3 on) left the trunks as release 1.4 had them.
-* Two of the nine remaining chains are not needed at the margin on
-  sign-off's parasitics, by 3 ps, because the margin only bounds the gap
-  between the two extractions from one side's worst; the ECO cannot see
-  sign-off's figures.
+* The trim's estimate without a chain keeps the driver's load and the
+  reader's slew, so a removed path can keep a little less than the
+  estimate (0.0426 ns against 0.0457 ns), and under the margin. The result
+  is held to 0 on sign-off's parasitics. An ECO run again on the trimmed
+  layout would judge such ends at the margin on the router's extraction.
+* The trim stage runs one pass. A chain that only becomes not needed after
+  another's reroute would fail the stage rather than be taken out; none
+  did in the trial or the release.
 * The launch and capture branches of the gated groups are still not
   balanced against each other, and the latest clk_core sink can still move
   (Design review, V2). The crossing heads are a list of one gate.
 * The shift and capture timing between the clocks rests on the tester
   keeping its two clock pins within 50 ps (Design review, W6); no capture
   simulation of the two domains together was run.
-* The review timed trial h5, not the release; its cases a to e were not
-  repeated on the release build, whose ECO differs from h5's by the rounds'
-  trims.
+* The first review timed trial h5, not the release; its cases a to e were
+  not repeated on the release build, whose ECO differs from h5's by the
+  rounds' trims. The second review timed trial t1, whose final DEF the
+  release build has byte for byte.
 * The before-and-after figures of release 1.4 come from its record and its
   build folder; the analysis scripts were run on that build again with this
   release's scripts.
