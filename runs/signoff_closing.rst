@@ -49,11 +49,17 @@ build folder: 52.8 minutes for the flow, the sign-off and the checks, and
 
 Every figure equals the closing run's. This is the release 1.0 run.
 
+Release 1.0 is commit 421019d, which holds the RTL of the freeze with the
+tracker change that followed it and the layout flow of 7df6ba5. It is
+released without being signed off, because of the rules report, so
+``signoff run --release`` was not run on this build.
+
 Before and after
 ----------------
 
-The second run is recorded in signoff_second.rst. The third run is ``make
-signoff`` on the working build at commit 93344ff (layout of d9e1f3b).
+The second run has a record of its own (Second whole sign-off run). The
+third run is ``make signoff`` on the working build at commit 93344ff (layout
+of d9e1f3b).
 
 ====================================  ============  ============  ============
 Class                                 Second run    Third run     Closing run

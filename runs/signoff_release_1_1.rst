@@ -1,5 +1,5 @@
-Release 1.1
-===========
+Release 1.1 run record
+======================
 
 Release 1.1 keeps the RTL of the freeze and changes the clock tree and the
 routing of the clock trunks. ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
@@ -32,7 +32,8 @@ run at ddcdb94.
 Before and after
 ----------------
 
-Release 1.0 is the run at commit 421019d (signoff_closing.rst).
+Release 1.0 is the run at commit 421019d (Closing run and release 1.0,
+Release run).
 
 ====================================  ==============  ==============
 Class                                 Release 1.0     Release 1.1
@@ -296,7 +297,8 @@ build/signoff/release`` then ran on the same build (35.5 minutes):
   PASS  record       20 of 20 items passed
   SIGNOFF PASS mallet_pie: 31 passed; not applicable: frozen, rebuilt, levels
 
-The block is signed off at release 1.1.
+The block is signed off at release 1.1, with clk_core's insertion and skew at
+ss 0.251 ns and 0.262 ns under their limits.
 
 Not checked
 -----------

@@ -1,10 +1,10 @@
-Release 1.2
-===========
+Release 1.2 run record
+======================
 
 Release 1.2 is a functional ECO on release 1.1: the triggers and gates take a
-new line's pattern entry two cycles after its marker (Specification, Release
-1.2). ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
-commit cb47021 with an empty build folder. It rebuilt release 1.1 to its GDS,
+new line's pattern entry two cycles after its marker (Specification, Changes
+by release). ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh
+clone of commit cb47021 with an empty build folder. It rebuilt release 1.1 to its GDS,
 the ECO from release 1.1's routed database, signed off the ECO'd block with
 signoff/mallet_pie_eco.toml and ran every project check on it. ``make
 handoff`` and ``signoff run --release`` followed on the same build.
@@ -37,6 +37,72 @@ netlist, and each check failed on its own (187 s). ``signoff run
 --release`` on the same build then passed the release bars, the record check
 comparing 20 figures with runs/signoff.csv (SIGNOFF PASS, 32 checks, 36.0
 minutes).
+
+Trigger and gate timing
+-----------------------
+
+Release 1.1 formed a new line's pattern entry in the cycle after the marker's
+pin register and registered it once more before the output registers, so
+``fe_laser_trig`` and ``fe_det_gate`` followed the new line from cycle *m* + 4,
+and the first cycles of every line were excited and gated with the previous
+line's laser set. A commit applied while acquisition was stopped also changed
+the last line's entry at once. Release 1.2 forms the new entry in cycle
+*m* + 1, from the last line's index, ``PATTERN_LAST`` and the table that
+applies at the marker, and holds it in ``u_lines.entry`` from the line's
+opening on.
+
+ECO stage
+---------
+
+The stage works on release 1.1's routed database. In release 1.2's commit,
+rtl/, tb/ and the layout stages of release 1.1 are unchanged, so make
+rebuilds release 1.1 byte for byte, and the RTL and bench changes are patches
+(eco/rtl.patch, eco/tb.patch) applied to a copy in the build folder. Its
+steps are these:
+
+1. The patched copy is synthesized with the block's synthesis script.
+2. An equivalence run of release 1.1's synthesized netlist against the
+   patched RTL lists the registers whose next state changed. The patch adds
+   and removes no register.
+3. Those registers' data cones are copied from the resynthesized netlist
+   (flow/eco_cones.py). A cone signal whose values on 2,048 random patterns
+   equal those of a net that release 1.1 already has is taken from the
+   database rather than copied, and the equivalence check of the result
+   against the resynthesized netlist proves each such reuse. The gates left
+   dead are removed.
+4. The new cells start at the mean of the pins that they connect to and are
+   legalized with every other cell locked, with the padding of product rule
+   2 and with placement blockages over the clock nets' met1. Registers,
+   macros and the clock tree's cells and nets are held through repair, which
+   first works on estimated wires. Only nets whose pins changed lose their
+   wires and are routed again, with every clock net held (run 4 of the trials
+   below). Repair and routing then repeat on extracted wires, aiming at
+   0.3 ns of setup slack, below release 1.1's worst path.
+5. Fill, the final database, GDS and views are made as for release 1.1.
+
+The clock tree, the ports, the pin shapes and order and the outline are
+frozen, and the sign-off's frozen check compares them with release 1.1's
+final database.
+
+The size of the change follows from the patch, and the goals in the ECO's
+sign-off configuration bound it. The release run's figures are in the next
+section.
+
+=====================  =========  =====  ===================================================
+Figure                 Expected   Goal   Reason
+=====================  =========  =====  ===================================================
+changed registers      16         none   8 entry bits, 4 triggers, 4 gates
+cone cells copied      299        none   the new index and the 16-to-1 mux of both tables
+cells added            about 360  450    the cones, with repair's buffers
+cells removed          138        180    the old entry mux and its buffers
+cells resized          about 13   40     drivers of the cones' inputs
+cells moved            about 6    15     resized cells that no longer fit their site
+nets routed again      about      1,500  nets whose pins changed, and neighbours that the
+                       1,100             router moved to make room
+=====================  =========  =====  ===================================================
+
+From release 1.3 on, the RTL and bench changes are part of rtl/ and tb/, and
+the ECO stage stands in release 1.2's commit only.
 
 The change
 ----------
@@ -151,9 +217,9 @@ eight threads with the same figures.
 ====  =====================================  =======================================  ========================
 Run   Change                                 Result                                   Kept
 ====  =====================================  =======================================  ========================
-1a    whole data cones copied (713 cells);   13 pins of new cells with no way in      --
+1a    whole data cones copied (713 cells);   13 pins of new cells with no way in      \--
       every clock net held                   (DRT-0073), under held clock met1
-1b    trunk nets held only; no repair        setup -4.98 ns on ``fe_laser_trig``      --
+1b    trunk nets held only; no repair        setup -4.98 ns on ``fe_laser_trig``      \--
       before routing                         after the first route; repair then
                                              changed a cell on a leaf clock net,
                                              and the stage stopped

@@ -1,10 +1,10 @@
-Release 1.3
-===========
+Release 1.3 run record
+======================
 
 Release 1.3 is a new implementation of release 1.2's function that draws
-less power at the bench's workload run (Specification, Release 1.3). The
-locked limits add two goals at the workload: ``clock_power_mw`` at most 13.5
-and ``power_mw`` at most 125.0. ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+less power at the bench's workload run (Specification, Changes by release).
+The locked limits add two goals at the workload: ``clock_power_mw`` at most
+13.5 and ``power_mw`` at most 125.0. ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
 ran in a fresh clone of commit 37b81b1 with an empty build folder, then ``make
 handoff`` and ``signoff run --release`` on the same build.
 
@@ -162,6 +162,14 @@ Causes and measures
    draw 0.007 mW. Placing those registers together would save nothing at the
    workload, so it is not done.
 
+Measure 4 takes the register groups of at least 16 bits whose load enable is
+off in more than 70% of the workload's cycles. 34 of them have a gate in the
+release, since the drain item word went back to the free clock in t8. The
+correction lanes and their slot sums load on ``advance``, which is on in every
+cycle of the workload, and the bank write and forward registers load in every
+cycle, so they keep the free clock. Measure 2 changes the leaves alone, and
+the trunk, the taps and the gates' own sizes stay as in release 1.2.
+
 Trials
 ------
 
@@ -217,6 +225,14 @@ delay cells behind the gates, where the balance did not settle (hclk branch
 means 3.56 to 4.07 ns against a target of 3.69 ns), t6 repeated t5's ECO with
 the dont_touch trunks freed for repair but held, and t12 gave a latest branch
 of 3.208 ns before the leaf aims changed.
+The balance did not settle behind a gate because the delay cells' delay
+there follows the load of the tree that they drive, so they stay ahead of the
+gates.
+
+From t16 on the west port registers are moved beside their pins after global
+placement. Fixed there before global placement, they had moved the placement
+enough to raise the clk_core insertion to 3.55 ns, in a trial that the table
+does not list.
 
 What each measure gained
 ------------------------

@@ -1,11 +1,12 @@
-Release 1.4
-===========
+Release 1.4 run record
+======================
 
 Release 1.4 is release 1.3's function at a second speed grade of clk_core,
 90 MHz (11.111 ns), on one layout built to that grade and judged at both
-grades (Specification, Release 1.4). The locked limits of the grade are those
-of the block with clk_core at 11.111 ns, setup uncertainty 0.333 ns and
-without the two power goals, which stay with the 80 MHz configuration.
+grades (Specification, Changes by release). The locked limits of the grade
+are those of the block with clk_core at 11.111 ns, setup uncertainty
+0.333 ns and without the two power goals, which stay with the 80 MHz
+configuration.
 
 Release 1.4 is commit 52c826a. ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` ran in a fresh clone of it with an empty build
@@ -224,6 +225,12 @@ Larger free leaves (w4) gave back 0.63 mW of clock power for 8.3 ps of clock
 slew and 0.074 ns of setup slack at 90 MHz; the latest sink came 0.047 ns
 earlier.
 
+The branch limit and the buffer beside a gate answer two findings, read in
+trials that the table does not name. Taking the nearest branch alone, the
+gates had loaded one branch with 11 pins and 0.46 pF, whose slew of 0.7 ns
+set the latest branch. A coefficient gate that drove its two taps itself took
+0.93 ns at 0.66 ns of slew and gave the latest sink.
+
 Before and after
 ----------------
 
@@ -300,6 +307,12 @@ At 80 MHz the same layout keeps +1.552 ns at ss. The windows' phase
 reduction, 10.7 ns at ss in release 1.3, stays 0.414 ns inside the 90 MHz
 period.
 
+No register group is clocked apart on purpose, so on the release run the mean
+clk_core arrival from which the port budgets count moved only with the tree,
+0.068 ns later at ss than in release 1.3 (Integration notes, Timing at the
+boundary). Every clk_core input budget loses that and every output budget
+gains it. No RTL changed, and no port's cycle behaviour.
+
 The hold repair left 3,178 buffers in 2,426 chains (the first run 3,260 in
 2,478), 2,049 of the chains a single cell and 2,152 of the cells
 ``clkbuf_1``:
@@ -346,6 +359,9 @@ What failed or went unchecked
 * The hold buffers rose from 1,261 to 3,178 (above); the shift mode times
   every functional path between the two trees, with no capture mode of its
   own.
+* The hold repair follows the placement estimates at the clock tree stage,
+  and most of the 3,178 buffers lie on paths that the routed trees no longer
+  need them on.
 * The larger free leaves cost 8.3 ps of clock slew at tt (137.3 ps against
   the 140 ps goal: 2.7 ps of margin) and left the repair with less to do on
   the slot sums, whose worst path fell from +0.453 to +0.205 ns at 90 MHz;

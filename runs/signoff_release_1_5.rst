@@ -1,9 +1,9 @@
-Release 1.5
-===========
+Release 1.5 run record
+======================
 
 Release 1.5 is a new layout of release 1.4's netlist, with its RTL, bench,
 constraints of both grades, floorplan and die, in which hold is repaired on
-the wires that sign-off judges (Specification, Release 1.5). Release 1.4
+the wires that sign-off judges (Specification, Hold repair). Release 1.4
 left 3,178 hold buffers, 8% of the block's cells.
 
 Release 1.5 is commit c5e5684. ``make signoff THREADS=8
@@ -113,7 +113,8 @@ route stage 2,456 on global routes at 0.02 ns::
   [INFO RSZ-0032] Inserted 2456 hold buffers.
 
 The router's repair pads ends that meet its margin narrowly, so 68 ends
-under the margin took 2,456 buffers and left the worst at 0.099 ns.
+under the margin took 2,456 buffers and left the worst at 0.099 ns. The
+worst of the 68 lay 0.029 ns under the margin.
 On the 456 chains of the clock tree stage that kept their end, the routed
 wires on sign-off's parasitics gave 0.068 ns more hold slack than the
 placement estimate (median; mean 0.088 ns, up to 0.370 ns, at worst
@@ -148,7 +149,15 @@ Three causes were read from the tables, and each got a measure.
 * The classes between gated groups of one clock part at ``clock_root`` and
   carry OCV on nearly the whole tree. Their chains were not needed on the
   routed wires once the ECO's balance had settled; the branches themselves
-  were not rebalanced (Not done).
+  were not rebalanced (What failed or went unchecked).
+
+In functional mode the paths from clk_core into the count copies are false
+for hold and bounded by one clk_core period for setup, which ignores the
+clock arrivals. The count copies' own hclk paths (scan hops and the read
+multiplexer) lose the hold slack that the branch gives up, in both modes
+(Design review, W5). Three hold buffers stay on their scan hops in the
+release, and hclk's port skew at ss grows from 0.169 to 0.337 ns against its
+0.6 ns limit.
 
 The ECO also repairs setup on the routed wires to 0.04 ns. Trial h3 lost
 0.014 ns of setup at 90 MHz against release 1.4 on the same slot sum
@@ -171,13 +180,13 @@ the sign-off's worst at ss, hold its worst at ff.
 Trial   Change                                      Hold      Setup     Setup     Hold      Result
                                                     buffers   90 MHz    80 MHz    ff
 ======  ==========================================  ========  ========  ========  ========  ==========================================
-h1      no hold repair at the clock tree stage;     --        --        --        --        stopped in the ECO: a clock trunk into a
+h1      no hold repair at the clock tree stage;     \--       \--       \--       \--       stopped in the ECO: a clock trunk into a
         route stage repairs the ends under                                                  delay cell kept a met3 side-area ratio of
         0.043 ns only (router hook); the ECO                                                632 against 400 that repair could not mend;
         takes out chains not needed                                                         the new clock tree stage had moved the
                                                                                             trunks' routes (340 buffers at the route
                                                                                             stage, 98 taken out, 243 added back)
-h2      h1 with release 1.4's clock tree stage      477       +0.187    --        +0.035    722 + 138 buffers before the ECO, 468
+h2      h1 with release 1.4's clock tree stage      477       +0.187    \--       +0.035    722 + 138 buffers before the ECO, 468
         (its 722 padded buffers)                                                            taken out, 85 added; setup under 1.4's
 h3      h1 with the clock tree stage repairing      407       +0.191    +1.539    +0.042    412 + 141 before the ECO, 219 taken out, 73
         the ends under 0.043 ns only                                                        added; 256 left on the snapshot crossing;
@@ -191,7 +200,7 @@ h5      h4, the ECO's setup repair to 0.04 ns       149       +0.229    +1.576  
 h6      h5, chains judged again in every ECO        9         +0.229    +1.576    +0.037    140 of the 142 kept chains taken out in the
         round                                                                               second round; rules report and floorplan
                                                                                             check passed
-h7      h6, the review's fixes to the trim and      9         --        --        --        the same ECO and final DEF as h6, byte for
+h7      h6, the review's fixes to the trim and      9         \--       \--       \--       the same ECO and final DEF as h6, byte for
         the ECO's final hold check                                                          byte
 t1      h7 (the first build's ECO), then the trim   7         +0.229    +1.576    +0.037    2 of 9 chains taken out on sign-off's
         stage on sign-off's parasitics                                                      parasitics, 7 of 7 left needed; removed
@@ -220,7 +229,7 @@ router cannot see those figures, so a stage after the ECO times every chain
 on the open extractor's parasitics of the ECO's DEF at ff and ss in both
 modes at both grades, takes out the chains that keep the margin without
 them, reroutes their drivers' nets with every trunk held, and extracts and
-times the result again (``make trim``, Specification, Release 1.5)::
+times the result again (``make trim``, Specification, Hold repair)::
 
   hold buffers 9 in 9 chains; needed at 0.043 ns: 7 buffers in 7 chains;
         not needed: 2 buffers in 2 chains
@@ -270,7 +279,7 @@ Before and after
 ----------------
 
 Both releases were judged by the same locked limits; release 1.4's figures
-are from its release run (runs/signoff_release_1_4.rst), its hold-buffer
+are from its release run (Release 1.4 run record), its hold-buffer
 classes from the analysis above.
 
 =====================================  ==========================  ==========================
@@ -343,6 +352,9 @@ What failed or went unchecked
 * The launch and capture branches of the gated groups are still not
   balanced against each other, and the latest clk_core sink can still move
   (Design review, V2). The crossing heads are a list of one gate.
+* The balance still does not see the clock gates' output and tap nets. The
+  hclk synchronizers' first stages, which also capture from clk_core in shift
+  mode, are not among the crossing heads and keep four hold buffers.
 * The shift and capture timing between the clocks rests on the tester
   keeping its two clock pins within 50 ps (Design review, W6); no capture
   simulation of the two domains together was run.
