@@ -177,11 +177,13 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        trigger and gate registers through logic that only the armed select
        masks, and those registers sample every cycle.
      - low
-     - None in this release: the select is a register held low whenever a
-       config write can land, and the sign-off's crossing check takes the
-       path as qualified by it. A clk_core copy of the table would cost
-       132 flops in the ECO.
-     - crossing check of the ECO's sign-off
+     - None in release 1.2, and none since: the select is a register held
+       low whenever a config write can land, and the sign-off's crossing
+       check takes the path as qualified by it. A clk_core copy of the table
+       would cost 132 flops in the ECO.
+     - crossing check of the ECO's sign-off in release 1.2, and of the
+       block's own sign-off from release 1.3, which retired the ECO's
+       configuration (passed in the release 1.5 run)
    * - T4
      - The trigger and gate registers stand 194 to 657 um from their west
        pins, so "registered at the pins" holds for the logic, not the
@@ -230,8 +232,11 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - Hold at ff on the direct paths between registers behind different
        gates, where the load multiplexers used to be.
      - medium
-     - Hold is repaired at both corners after routing; the record gives
-       the hold buffers that it took.
+     - Hold is repaired at both corners after routing; the Release 1.3 run
+       record (Checks) gives the hold buffers that it took. Release 1.5
+       replaced this repair: hold is repaired only at the ends under
+       0.043 ns, and a buffer stays only where sign-off's parasitics need it
+       (7 in the release 1.5 run).
      - sign-off hold at ff in both modes
    * - U6
      - Port 0's clock also runs in read cycles, which the SRAM itself does
@@ -239,8 +244,8 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - low
      - None: the read port's collision check compares with port 0's state
        registered at the same edge, and the bench's SRAM model follows it.
-       Port 0's clock runs in 48 to 51% of cycles against 31 to 35%
-       for writes alone.
+       Port 0's clock runs in 48 to 51% of the workload's cycles in the
+       release 1.3 run, against 31 to 35% for writes alone in release 1.2's.
      - ``make sram-gate-test``, bench
    * - U7
      - A gate's enable is captured at the gate's clock pin, which comes a
@@ -252,8 +257,9 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - A group whose gate stands at its centroid stays spread, and the tree
        behind a gate that opens often draws power.
      - low
-     - The analysis prices each gate's tree at its open share (record, trial
-       table); only groups within 300 um hang as taps.
+     - The analysis prices each gate's tree at its open share (Release 1.3
+       run record, Analysis of release 1.2 and Trials); only groups within
+       300 um hang as taps.
      - power check at the workload
    * - U9
      - The cell that drives an SRAM clock pin is a weak gate or delay cell,
@@ -270,14 +276,17 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - The 90 MHz configuration has its own design file with clk_core at
        11.111 ns, so every run of its bench, the workload included, runs at
        that period, and its power and IR figures come from that run.
-     - grade's power and ir checks in the release run
+     - grade's power and ir checks in the release 1.4 and 1.5 runs
    * - G2
      - Port budgets count from the mean arrival of every clk_core register,
        so a large group clocked late on purpose moves every port's budget.
      - minor
      - No group is clocked apart on purpose. The mean arrival of each grade
        and corner is stated in the integration notes with the port slacks.
-     - grade's port timing in the release run
+       Release 1.5 clocks hclk's count copies at their own arrival (W5),
+       which moved hclk's mean about 0.03 ns earlier at ss, and the
+       integration notes state it.
+     - grade's port timing in the release 1.4 and 1.5 runs
    * - V1
      - The clock slew at tt missed its 140 ps goal: 141.7 ps at
        ``u_config.channel_gen[0].coef_q[4]``, whose leaf is a ``clkbuf_16``
@@ -293,12 +302,15 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        (0.66 and 0.58 ns of slew), which the branch limit does not reach.
      - minor
      - A gate of several taps drives them through a ``clkbuf_16`` beside it
-       (3.408 ns and 0.343 ns in the first release run, 3.361 ns and
-       0.322 ns in the release). The latest sink still lies on gate and tap
-       nets that the balance does not see, so it can still move (the leaf
-       change between the two runs moved it to a drain word); stated, with
-       the margin given up, in the run record. Open.
-     - ``make clock-report`` in the release run
+       (3.408 ns and 0.343 ns in release 1.4's first run, 3.361 ns and
+       0.322 ns in the release 1.4 run). The latest sink still lies on gate
+       and tap nets that the balance does not see, so it can still move (the
+       leaf change between the two runs moved it to a drain word); stated,
+       with the margin given up, in the Release 1.4 run record (What failed
+       or went unchecked). Open. The release 1.5 run reads 3.343 ns and
+       0.316 ns, with the latest sink at
+       ``u_drain.word_gen[3].word_q[23]``.
+     - ``make clock-report`` in the release 1.4 and 1.5 runs
    * - V3
      - The clock report of func mode read the shift constraints, because
        make chose the file on the text of a shell variable.
@@ -318,7 +330,7 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        sign-off, under the 0.043 ns margin.
      - serious
      - The ECO stops if hold is under ``HOLD_MARGIN`` after its last round.
-       The release's ECO ended in a round that changed nothing.
+       The ECO of the release 1.5 run ended in a round that changed nothing.
      - ECO log of the release run, sign-off hold at ff in both modes
    * - W2
      - The trim ran once, before the first round's balance, which took out
@@ -327,13 +339,18 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        synchronizer first stages that the next round put back.
      - minor
      - Chains are judged again at the start of every round, on that round's
-       wires (trial h6: 149 buffers to 9).
+       wires (trial h6: 149 buffers to 9). The trim stage after the ECO
+       (X1 to X9) then took the first build's 9 to 7 (Release 1.5 run
+       record, Trim stage).
      - ``make hold-buffers`` on the release build
    * - W3
      - The specification said that every remaining hold buffer is needed;
        trial h5's own summary found 9 of 149 needed at the margin.
      - minor
-     - Fixed by W2, and the count is measured on the release build.
+     - Fixed by W2, and the count is measured on the release build. The
+       first build of release 1.5 still kept 2 of its 9 buffers where they
+       were not needed; with the trim stage the release 1.5 run has 7, each
+       needed.
      - ``make hold-buffers`` on the release build
    * - W4
      - The summary judges a chain needed at ``HOLD_MARGIN`` on sign-off's own
@@ -352,8 +369,10 @@ that covers it. Bench runs are named by their plusargs (see Verification).
        keep their chains.
      - minor
      - The specification is corrected; the worst of those paths keeps
-       0.054 ns. The synchronizer chains are three buffers, needed at the
-       margin, and stay.
+       0.054 ns in trial h5. The synchronizer chains are three buffers there,
+       needed at the margin, and stay. The release 1.5 run keeps four, one on
+       each of the commit acknowledge, busy, run acknowledge and snapshot
+       acknowledge synchronizers' first stages.
      - sign-off hold at ff, both modes
    * - W6
      - The shift constraints time the paths between the two clocks as one
@@ -378,16 +397,21 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - The 0.043 ns margin is the largest gap of one sample, release 1.4's
        2,426 chains, with no guard.
      - minor
-     - The gap is measured again on the release build's chains and trimmed
-       paths (runs/signoff_release_1_5.rst); trial h5's trimmed paths gave
-       at most 0.037 ns.
-     - release record
+     - The gap is measured again on the trimmed paths, on trial h6's
+       sign-off database, whose DEF the first build of release 1.5 has: at
+       most 0.0366 ns on 363 of the 562 reader pins, with 199 pins not timed
+       (Release 1.5 run record, Before and after); trial h5's trimmed paths
+       gave at most 0.037 ns.
+     - Release 1.5 run record
    * - W9
      - The ECO's setup aim of 0.04 ns is derived from release 1.4's sign-off
        figure and the gap on five endpoints of one trial.
      - minor
      - The aim exists to keep release 1.4's setup at both grades, which the
-       release asks for; the record gives the release's gap.
+       release asks for. The Release 1.5 run record gives the gap of trial
+       h3 alone (0.166 ns on five endpoints). In the release 1.5 run the ECO
+       ended at +0.042 ns of setup on the router's extraction, where sign-off
+       read +0.229 ns at 90 MHz.
      - sign-off setup at ss, both grades
    * - W10
      - ``make hold-summary-test`` in CI tests a project script.
@@ -459,10 +483,11 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - The pending row ``hold_buffers`` was taken out on trial t1, whose
        sign-off runs were partial.
      - minor
-     - The release run judges it, and the record gives its figures.
+     - The release 1.5 run judges it (7 of 7 buffers needed), and the record
+       gives its figures.
      - release run
    * - X9
      - The change did not describe the trim stage in the specification.
      - minor
-     - Release 1.5's measures and layout rules now describe it.
+     - The specification describes it (Specification, Hold repair).
      - review

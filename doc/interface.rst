@@ -16,7 +16,7 @@ Budgets count from the mean clock arrival at the registers.
 ============================  ===  ========  =====  ========  =========================================
 Port                          Dir  Clock     Edge   Budget    Use
 ============================  ===  ========  =====  ========  =========================================
-``clk_core``                  in             north            core clock, 80 MHz, locked to the laser
+``clk_core``                  in             north            core clock, 80 or 90 MHz by grade, locked to the laser
 ``core_rst_n``                in             north            core reset, active low
 ``hclk``                      in             north            AHB clock, 50 MHz, asynchronous
 ``hresetn``                   in             north            AHB reset, active low

@@ -21,10 +21,12 @@ runs past five minutes is to be cut down.
 Results
 -------
 
-Figures are from one run of ``make model`` on the development machine (AMD
-EPYC, four verifier threads, rumur 2025.02.02) with the models in ``model/``.
-Time is that of the verifier's run, without generation and compilation, which
-take about a minute more.
+Figures are from the run of ``make model`` at commit f4c6ba6, which added
+the models, on the development machine (AMD EPYC, four verifier threads,
+rumur 2025.02.02). The models have not changed since, and the release 1.5 run
+does not run them, since ``make model`` is not part of ``make signoff``. Time
+is that of the verifier's run, without generation and compilation, which take
+about a minute more.
 
 =================  ===========  ============  ======  =========
 Model              States       Rules fired   Time    Result
@@ -34,8 +36,8 @@ handshakes         5,182,254    43,140,069    48 s    no error
 =================  ===========  ============  ======  =========
 
 Every cover point of both models was reached in that run. ``make
-model-faults`` was run once as well, and each of its seven variants failed
-with the error given under Counterexamples, within 4 s each.
+model-faults`` was run once at the same commit, and each of its seven
+variants failed with the error given under Counterexamples, within 4 s each.
 
 Bank pipeline
 -------------
@@ -187,8 +189,12 @@ Bank pipeline:
   the next cycle. It makes no request to a half from the cycle after that
   half's ``open_pulse``.
 * A closed line that has not started when its half is reused is dropped (not
-  sent). The specification asks for it to be sent as zeros, which needs room
-  for an unbounded number of closed lines (see Counterexamples).
+  sent). The specification then asked for it to be sent as zeros, which needs
+  room for an unbounded number of closed lines (see Counterexamples, B3).
+  Interface (Image stream, Overrun) now sends such a line as its header and
+  256 zero pixels, and drops it only when a further line closes into its half
+  before it is sent, so two half records suffice. The model does not check
+  the zero line that the design sends in that case.
 * With two closed lines waiting, the drain takes the one that closed first.
 * ``drain_grant`` comes in the cycle of the request, and one bank's data
   returns two cycles later.
@@ -215,18 +221,19 @@ Handshakes:
   CORE_RESET is seen, and still caught by the core's synchronizer.
 * hresetn's 4 clk_core cycles are counted after its 4 hclk cycles. With both
   counted from the pin's fall, the model fails when the clocks may run at any
-  ratio (counterexample H5). At the specified 80 and 50 MHz it passes: a run
-  of the model with the concurrent count and at most two clk_core edges in one
-  hclk period explored 10,223,109 states in 87 s with no error (run by hand,
-  not part of ``make model``).
+  ratio (counterexample H5). At the specified clocks it passes, since one
+  hclk period at 50 MHz holds at most two clk_core edges at 80 MHz and at
+  90 MHz alike: a run of the model with the concurrent count and at most two
+  clk_core edges in one hclk period explored 10,223,109 states in 87 s with
+  no error (run by hand, not part of ``make model``).
 
 Counterexamples
 ---------------
 
 Each was found by a model. B3 came from a variant that keeps a waiting line
-whose half is reused, as the specification asks. Each of the others is now a
-constant of its model, which ``make model-faults`` sets back to its failing
-value. The trace is given in short, with the error that ends it.
+whose half is reused, as the specification then asked. Each of the others is
+now a constant of its model, which ``make model-faults`` sets back to its
+failing value. The trace is given in short, with the error that ends it.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +265,13 @@ value. The trace is given in short, with the error that ends it.
        its 8 cycles), line 1 closes and waits, line 2 overruns line 0, line 3
        opens in the half of line 1, and line 4 closes line 3 into a half
        that still holds line 1 (closing into a half that still waits).
-     - With the specified rule, a stall longer than one line needs room for a
-       third closed line, and more with longer stalls. The model drops a
+     - With the rule then specified, a stall longer than one line needs room
+       for a third closed line, and more with longer stalls. The model drops a
        waiting line whose half is reused.
-     - ``test=stall`` with img_ready low for more than two lines
+     - ``test=pattern_switch`` and ``test=commit_switch``: lines shorter than
+       the drain's line time, where a header may skip only lines whose half
+       was reused and closed again (163 and 23 lines dropped in the release
+       1.5 run); no run holds img_ready low for more than two lines
    * - H1
      - The core takes a commit, and core_rst_n falls before hclk has seen
        busy. hclk then sees busy high, drops the request and sees busy low,
@@ -269,15 +279,18 @@ value. The trace is given in short, with the error that ends it.
        (COMMIT_BUSY fell before the commit was applied).
      - The specified "taken again" needs the hclk side to keep the commit
        outstanding and raise the request again when it sees CORE_RESET.
-     - ``test=core_reset``: core_rst_n in each cycle of a commit, COMMIT_BUSY
-       must stay high until the commit applies
+     - ``test=reset_min``: core_rst_n at its minimum in each hclk cycle of a
+       commit handshake, after which COMMIT_BUSY must fall; the run does not
+       check that the abandoned commit was applied before it fell, since the
+       next commit loads the same registers again
    * - H2
      - As H1 with the request raised again: busy and core_active fall
        together at the core reset, the core_active synchronizer resolves one
        edge late, and hclk sees busy low before CORE_RESET (same error).
      - Two synchronized levels that change at once can arrive one edge apart.
        One more flop on busy makes CORE_RESET arrive no later.
-     - as H1, reading STATUS in every hclk cycle
+     - as H1 (STATUS is polled until COMMIT_BUSY falls, not read in every
+       hclk cycle)
    * - H3
      - The busy synchronizer resets to 0: hresetn while the core applies a
        commit, and COMMIT_BUSY is low as soon as the slave leaves reset
@@ -292,8 +305,8 @@ value. The trace is given in short, with the error that ends it.
        twice, or after a core reset).
      - Acquisition would restart on default settings after a core reset. The
        hclk side must drop a pending command when it sees CORE_RESET.
-     - ``test=core_reset``: CTRL.RUN = 1 in each cycle around core_rst_n,
-       acquisition stopped afterwards
+     - none: no run writes CTRL around a core reset, and ``test=core_reset``
+       checks only that CTRL.RUN reads 0 after one
    * - H5
      - hresetn low 4 cycles of each clock counted together: a CTRL write in
        the cycle before the slave enters reset is applied, the slave resets,
@@ -302,6 +315,7 @@ value. The trace is given in short, with the error that ends it.
        the new command is merged into the old one and lost (run command
        written while the last one is still in the core's synchronizer).
      - At any clock ratio the 4 clk_core cycles must follow the slave's
-       entry into reset. At 80 and 50 MHz the specified length suffices.
-     - ``test=reset_min``: hresetn at its minimum right after a CTRL write,
-       then a CTRL write in the first cycle after reset
+       entry into reset. With hclk at 50 MHz and clk_core at 80 or 90 MHz the
+       specified length suffices.
+     - none: ``test=reset_min`` places hresetn at its minimum in each hclk
+       cycle of a COMMIT or SNAPSH transfer, never of a CTRL write

@@ -3,9 +3,10 @@ Units
 
 ``mallet_pie`` is one level. Its units and the signals between them are given
 here; the top module only instantiates and connects them. Signals are in
-clk_core unless marked hclk. Pipeline cycles are those of the architecture:
-a photon or marker present at the pins in cycle 0 is captured at the end of
-cycle 0 and sits in the pin registers during cycle 1.
+clk_core unless marked hclk. Pipeline cycles are those of the specification
+(Specification, Pipeline): a photon or marker present at the pins in cycle 0
+is captured at the end of cycle 0 and sits in the pin registers during
+cycle 1.
 
 Flat settings buses use these layouts:
 
@@ -42,7 +43,9 @@ accum_sram     ``clk``, ``test_mode``, ``wr_en``, ``wr_addr[8:0]``,
                all mask bits set, port 1 read; both ports deselected in test_mode.
                Address and enables are captured at the rising edge; read data is
                valid after the falling edge of the next cycle, and a write lands
-               at that falling edge.
+               at that falling edge. Each port's clock passes a ``clock_gate`` of
+               its own, with ``test_mode`` as its test enable: port 1's opens on
+               a read, port 0's on a write or a read.
 =============  ==================================================================
 
 Sync tracker and windowing
@@ -110,6 +113,10 @@ line_control port              Dir      Meaning
 ``run``                        in
 ``pattern[127:0]``             in       active table
 ``pattern_last[3:0]``          in
+``cfg_pattern[127:0]``         in       held hclk table (ahb_regs), from which the new line's
+                                        entry is taken while ``commit_armed`` is high
+``cfg_pattern_last[3:0]``      in       held hclk setting, used in the same way
+``commit_armed``               in       a commit waits for the next line marker (config_shadow)
 ``cfg_epoch``                  in       settings generation (config_shadow), sampled when a new
                                         line reaches cycle 5
 ``marker_c1``                  out      a line marker that opens a line, in cycle 1
@@ -272,6 +279,8 @@ active settings                out      ``avg_log2``, ``pattern``, ``pattern_las
                                         ``coef_switch``
 ``cfg_epoch``                  out      toggles when pattern and skews load
 ``coef_pending``               out      with ``coef_new_epoch`` and ``coef_idle_ok``
+``commit_armed``               out      a commit has been accepted and waits for its line marker,
+                                        or for the empty pipeline while stopped
 ``run``                        out      run state
 ``commit_busy``                out      to ahb_regs, with ``commit_ack``, ``run_ack`` and
                                         ``commit_needed``

@@ -4,8 +4,9 @@ Verification
 The top-level testbench ``mallet_pie_tb`` (``tb/mallet_pie_tb.sv``) drives
 ``mallet_pie`` only at its ports and checks it against a reference model,
 ``tb/mallet_pie_model_pkg.sv``. Both are written from the interface chapter,
-not from the RTL. tb/ holds release 1.2's bench, which releases 1.2 and 1.3
-share, and this chapter describes it, noting where release 1.1's differs. The model is a SystemVerilog package: it takes the pins that
+not from the RTL. tb/ holds release 1.2's bench, which every release from 1.2
+to 1.5 shares, and this chapter describes it, noting where release 1.1's
+differs. The model is a SystemVerilog package: it takes the pins that
 the design captures in each clk_core cycle and keeps the sync tracker (slot,
 average period, lock and trigger prediction), the windowing (signed delay,
 phase, one correction, four windows), the line and pixel state, the per-pixel
@@ -95,7 +96,7 @@ Runs
 The bench has twelve runs, each selected by ``+test=NAME``; release 1.1's
 has the first ten. Every run ends with
 ``BENCH PASS`` only when no check failed. The last column names the findings
-of the design review (``doc/design_review.rst``) that the run covers.
+that the run covers (Design review).
 
 ==================  ==================================================================  ==========
 Run                 Contents                                                            Review
@@ -207,9 +208,10 @@ The 90 MHz configuration reads its own design file, whose clk_core period is
 11.111 ns, so the sign-off runs all twelve bench runs at that period, on the
 RTL, on the synthesized and final netlists and for the mutants, and the
 workload that gives its power runs there too. The bench counts its waits in
-clock cycles and takes its period from ``+period_ns``, so it needs no change;
-both configurations' bench checks passed in the release 1.4 run with the same
-figures (6 cycles a pixel, a line latency of 9 cycles, no photon lost).
+clock cycles and takes its period from ``+period_ns``, so it needs no change.
+In the release 1.5 run both configurations' bench checks passed with the same
+figures (6 cycles a pixel, a line latency of 9 cycles, no photon lost), and
+their coverage and mutant checks gave the same results (Mutants).
 
 Correction unit
 ---------------
@@ -267,8 +269,10 @@ each fails its test.
 Mutants
 -------
 
-On release 1.3's RTL the mutant check caught 28 of 30 drawn mutants and 18 of
-20 in control logic, besides three proved equivalent. Survivors 14 (bit 2 of
+In the release 1.5 run, on the RTL that release 1.3 left and that has not
+changed since, the mutant check caught 28 of 30 drawn mutants and 18 of 20 in
+control logic, besides three proved equivalent, and the bench covered 99.6% of
+the RTL's lines and 98.6% of its branches. Survivors 14 (bit 2 of
 the OUTSIDE_LINE increment stuck at 1) and 16 (port 1 of an SRAM selected in
 test mode) are not seen by the block bench, whose runs never have one to
 three photons outside a line and never drive test mode with the SRAMs in

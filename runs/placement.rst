@@ -5,7 +5,7 @@ The first placement of the LANES = 12 netlist (commit e29add6) ran global
 and detailed placement without repair and read -0.06 ns of setup slack on
 clk_core (TNS -0.08 ns) with ideal clocks at the slow corner. The worst paths
 were long unbuffered nets: the synchronized resets and the wide enables that
-synthesis leaves to layout (its note FLOW-045 counts 32 such nets).
+synthesis leaves to layout (its log counts 32 such nets).
 
 The place stage was rewritten as global placement, repair_design (slew,
 capacitance, fanout and a 1,000 um wire limit), scan stitching, a scan_en

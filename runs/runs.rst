@@ -99,7 +99,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
-   * - closing run and release 1.0, clean checkout (signoff_closing.rst)
+   * - closing run and release 1.0, clean checkout (Closing run and release 1.0)
      - 7df6ba5
      - GDS, sign-off, hand-off
      - +0.978
@@ -109,7 +109,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
-   * - release 1.0, clean checkout (signoff_closing.rst)
+   * - release 1.0, clean checkout (Closing run and release 1.0, Release run)
      - 421019d
      - GDS, sign-off, hand-off
      - +0.978
@@ -120,7 +120,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 46.5%
    * - whole run, trunks first and held in the ECO, release 1.0 tree
-       (signoff_release_1_1.rst)
+       (Release 1.1 run record, Product rule 1)
      - 786a794
      - GDS, sign-off, hand-off
      - +0.735
@@ -131,7 +131,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 46.5%
    * - whole run, new tree and trunk fences; the rules report's fault
-       looked for a line it does not print (signoff_release_1_1.rst)
+       looked for a line it does not print (Release 1.1 run record)
      - ddcdb94
      - GDS, sign-off
      - +0.366
@@ -141,7 +141,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
-   * - release 1.1, clean checkout (signoff_release_1_1.rst)
+   * - release 1.1, clean checkout (Release 1.1 run record)
      - f629a56
      - GDS, sign-off, hand-off
      - +0.366
@@ -152,7 +152,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 46.4%
    * - functional ECO trial 1c: whole cones copied, repair before routing
-       (signoff_release_1_2.rst)
+       (Release 1.2 run record, Trials of the ECO stage)
      - before 43887d3 (copy)
      - ECO stage, frozen and equivalence checks
      - +0.024 (flow)
@@ -163,7 +163,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 770 cells added
    * - functional ECO trial 3: cone reuse, repair without cell moves; clock
-       slew at tt 184.7 ps failed (signoff_release_1_2.rst)
+       slew at tt 184.7 ps failed (Release 1.2 run record, Trials of the ECO stage)
      - 43887d3 (copy)
      - GDS, sign-off
      - +0.360
@@ -173,7 +173,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 355 cells added
-   * - functional ECO trial 4: every clock net held (signoff_release_1_2.rst)
+   * - functional ECO trial 4: every clock net held (Release 1.2 run record, Trials of
+       the ECO stage)
      - 02825a0 (copy)
      - GDS, partial sign-off
      - +0.311 (flow)
@@ -183,7 +184,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 358 cells added
-   * - release 1.2, clean checkout (signoff_release_1_2.rst)
+   * - release 1.2, clean checkout (Release 1.2 run record)
      - cb47021
      - GDS, sign-off, hand-off
      - +0.366
@@ -193,7 +194,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
-   * - release 1.3 trial t4: SRAM gates, leaves sized; 103.05 mW, clock 14.38 mW (signoff_release_1_3.rst)
+   * - release 1.3 trial t4: SRAM gates, leaves sized; 103.05 mW, clock 14.38 mW (Release 1.3 run record,
+       Trials)
      - 2bf7815 (copy)
      - GDS, partial sign-off
      - +0.790
@@ -203,7 +205,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      -
-   * - release 1.3 trial t11: register gates, gates as taps; 95.73 mW, clock 12.58 mW (signoff_release_1_3.rst)
+   * - release 1.3 trial t11: register gates, gates as taps; 95.73 mW, clock 12.58 mW (Release 1.3 run
+       record, Trials)
      - working tree before 0640b47
      - GDS, partial sign-off
      - +0.420
@@ -213,7 +216,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      -
-   * - release 1.3 trial t18: west registers, scan ends; 96.32 mW, clock 13.18 mW (signoff_release_1_3.rst)
+   * - release 1.3 trial t18: west registers, scan ends; 96.32 mW, clock 13.18 mW (Release 1.3 run record,
+       Trials)
      - 5ce85dc (copy)
      - GDS, partial sign-off
      - +0.756
@@ -223,7 +227,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      -
-   * - release 1.3, clean checkout (signoff_release_1_3.rst)
+   * - release 1.3, clean checkout (Release 1.3 run record)
      - 37b81b1
      - GDS, sign-off, hand-off
      - +0.756
@@ -233,7 +237,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
-   * - release 1.3 build timed at 90 MHz (signoff_release_1_4.rst, Analysis)
+   * - release 1.3 build timed at 90 MHz (Release 1.4 run record, Analysis)
      - 37b81b1
      - sign-off timing
      - -0.592
@@ -253,7 +257,7 @@ and taps. Records of the runs are beside this file.
      - 0
      -
      - 46%
-   * - u2: no buffer removal, branch limit
+   * - u2: no buffer removal, branch limit, 90 MHz
      - 0274762
      - GDS
      - +0.458
@@ -263,7 +267,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - u4: gated leaves at 0.14 ns
+   * - u4: gated leaves at 0.14 ns, 90 MHz
      - 0274762
      - GDS
      - +0.520
@@ -283,7 +287,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - u8: hclk trunk by hand
+   * - u8: hclk trunk by hand, 90 MHz
      - 71eb0f7
      - GDS
      - +0.658
@@ -313,7 +317,7 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - w2: w1 with the gate buffers and trunk list
+   * - w2: w1 with the gate buffers and trunk list, 90 MHz
      - 9526fd3
      - GDS
      - +0.279
@@ -323,7 +327,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - release 1.4, first run, clean checkout, 90 MHz (signoff_release_1_4.rst)
+   * - release 1.4, first run, clean checkout, 90 MHz (Release 1.4 run record, First
+       release run)
      - 9526fd3
      - GDS, sign-off, hand-off
      - +0.279
@@ -343,7 +348,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
-   * - w4: release 1.4 with free leaves at 0.20 ns (80 MHz clock power 13.12 mW)
+   * - w4: release 1.4 with free leaves at 0.20 ns, 90 MHz (80 MHz clock power
+       13.12 mW)
      - 9526fd3 and change
      - GDS
      - +0.205
@@ -353,7 +359,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - release 1.4, clean checkout, 80 MHz with the power goals (signoff_release_1_4.rst)
+   * - release 1.4, clean checkout, 80 MHz with the power goals (Release 1.4 run
+       record)
      - 52c826a
      - GDS, sign-off, hand-off
      - +1.552
@@ -373,7 +380,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.4%
-   * - h3: hold repaired only at ends under 0.043 ns, ECO takes out unneeded chains (signoff_release_1_5.rst)
+   * - h3: hold repaired only at ends under 0.043 ns, ECO takes out unneeded chains, 90 MHz
+       (Release 1.5 run record, Trials)
      - afca2f0 and change
      - GDS, sign-off slack
      - +0.191
@@ -383,7 +391,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - h4: h3 with the count copies' hclk branch at its own arrival (149 hold buffers)
+   * - h4: h3 with the count copies' hclk branch at its own arrival (149 hold
+       buffers), 90 MHz
      - ded383e without the ECO setup aim
      - GDS, sign-off slack
      - +0.228
@@ -393,7 +402,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - h6: h4 with the ECO's setup aim and chains judged in every round (9 hold buffers)
+   * - h6: h4 with the ECO's setup aim and chains judged in every round (9 hold
+       buffers), 90 MHz
      - 8df25ab
      - GDS, sign-off slack
      - +0.229
@@ -403,7 +413,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46%
-   * - release 1.5's first build, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
+   * - release 1.5's first build, clean checkout, 80 MHz with the power goals
+       (Release 1.5 run record)
      - 44e4b65
      - GDS, sign-off, hand-off
      - +1.576
@@ -423,7 +434,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.1%
-   * - t1: the first build's ECO, then the trim stage on sign-off's parasitics (7 hold buffers)
+   * - t1: the first build's ECO, then the trim stage on sign-off's parasitics
+       (7 hold buffers), 90 MHz
      - 8ce5bac
      - GDS, sign-off slack
      - +0.229
@@ -433,7 +445,8 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.1%
-   * - release 1.5, clean checkout, 80 MHz with the power goals (signoff_release_1_5.rst)
+   * - release 1.5, clean checkout, 80 MHz with the power goals (Release 1.5 run
+       record)
      - c5e5684
      - GDS, sign-off, hand-off
      - +1.576
