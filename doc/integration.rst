@@ -2,27 +2,41 @@ Integration notes
 =================
 
 ``mallet_pie`` is handed to chip integration as one hardened block in
-sky130hd. ``make handoff`` builds its views into ``build/handoff`` from the
-final database and the last sign-off runs of the same layout, one for each
-speed grade of clk_core (80 MHz and 90 MHz), and lists them in
-``build/handoff/MANIFEST.rst``. None of them is committed. The block is
-release 1.4, release 1.3's function on a layout built to a 90 MHz grade of
-clk_core, and the figures below are from the release 1.4 run at commit
-52c826a (runs/signoff_release_1_4.rst).
+sky130hd, with clk_core at 80 MHz in the product and at 90 MHz in a faster
+speed grade of the same layout. These notes describe release 1.5, commit
+c5e5684, as its release run built it (Release 1.5 run record). Every figure
+below comes from that run's build, either from its reports or from the
+OpenSTA sessions on its sign-off database that are given in Measurement
+sessions, and the source is named with each.
 
-Views
------
+Hand-off views
+--------------
+
+``make signoff`` builds the layout from a clean checkout and signs it off at
+both grades, and ``make handoff`` then builds the views into
+``build/handoff``. The release was built with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` followed by ``make handoff``. Runs repeat exactly at
+a fixed thread count, and 8 is the Makefile's default. ``make handoff`` takes
+the final database, netlist, abstract and GDS from ``build/final`` and the
+parasitics of the 90 MHz sign-off run, the grade that the layout is built to.
+It stops with a list of what is missing if either sign-off run or the GDS is
+absent, and it stops unless both sign-off reports judged this DEF with their
+own constraints and both extractions are the same. None of the views is
+committed. ``build/handoff/MANIFEST.rst`` lists each file with its size and
+SHA-256.
 
 =================================  ===========================================
 File                               Contents
 =================================  ===========================================
-``mallet_pie.gds``                 layout, with the SRAMs' own GDS merged
+``mallet_pie.gds``                 layout, with the cells' and the SRAMs' own
+                                   GDS merged
 ``mallet_pie.lef``                 abstract: outline, pins, obstructions
 ``mallet_pie_<corner>.lib``        timing view at ss_100C_1v60, tt_025C_1v80
                                    and ff_n40C_1v95, functional mode, written
                                    from the 90 MHz constraints
 ``mallet_pie.v``                   routed netlist without fill, decap or taps
-``mallet_pie_lvs.v``               power-aware netlist used for LVS
+``mallet_pie_lvs.v``               power-aware netlist of every placed
+                                   instance, for LVS
 ``mallet_pie_<corner>.spef``       parasitics of the sign-off extraction at
                                    each corner
 ``mallet_pie_func_80.sdc``,        functional constraints at 80 MHz and at
@@ -30,33 +44,51 @@ File                               Contents
 ``mallet_pie_shift.sdc``           shift constraints, the same at both grades
 ``rules_report.py``,               the product rules script and its report on
 ``rules_report.txt``               the routed block
+``readback_80.txt``,               the read-back of the views at each grade
+``readback_90.txt``
 =================================  ===========================================
 
-Each view is read back by the open tools before the folder is complete, and
-the timing is judged at each grade against that grade's sign-off run. The
-LEF and each Liberty view are linked in a parent netlist that instantiates
-the block, and their pins must agree with the netlist's ports. The routed
-netlist with its SPEF is timed in OpenSTA at ss and ff under each grade's
-functional SDC and under the shift SDC, and its worst setup and hold must
-agree with the sign-off's within 10 ps. Each port arc of a Liberty view
-(setup and hold at inputs, clock-to-output at outputs) must agree with the
-flat timing of the netlist and SPEF at that corner, with each grade's clock
-periods, within 15 ps or 0.25% of the arc, whichever is larger. The views'
-tables hold three input slews, and at ss an arc read from them lay up to
-10.7 ps from flat timing. Both sign-off runs must have judged this DEF, each
-with its own constraints, and their extractions must agree apart from the
-date, because one set of SPEF serves both grades.
+Before the folder is complete the open tools read every view back, and each
+grade is judged against its own sign-off run. The routed netlist with its
+SPEF is timed at ss and ff under the grade's functional constraints and under
+the shift constraints. The LEF and each Liberty view are linked in a parent
+netlist that instantiates the block, and each port arc of a view (setup and
+hold at inputs, clock to output at outputs) is compared with flat timing of
+the netlist and SPEF at that corner.
 
-The port budgets are the same at both grades, so one set of timing views
-serves both. Only the minimum period of clk_core in a view depends on the
-grade. It is the period less the worst internal slack, which includes the
-setup uncertainty of 3% of the period, so a view written at 90 MHz gives a
-minimum period 42 ps shorter than one written at 80 MHz.
+=========================================  ==================  ==============  ==============
+Read-back check                            Tolerance           80 MHz          90 MHz
+=========================================  ==================  ==============  ==============
+worst setup and hold, func and shift at    10 ps               2.5 ps          2.5 ps
+ss and ff, against the sign-off's
+port arcs of the views against flat        15 ps or 0.25% of   9.7 ps          9.7 ps
+timing, 608 arcs a corner                  the arc
+signal ports of the abstract, the views    all agree           310 of 310      310 of 310
+and the netlist
+open supply pins of the power-aware        none                0               0
+netlist
+GDS top cell and macros                    as the abstract     8 SRAMs, 312    the same
+                                                               port labels
+rules report                               clean               PASSED          PASSED
+=========================================  ==================  ==============  ==============
+
+The largest slack difference is a setup figure in functional mode at ff. The
+largest arc difference, at ss on ``ahb_hrdata[25]``, comes from the views'
+tables, which hold three input slews (``readback_80.txt`` and
+``readback_90.txt`` of the release run).
+
+The port budgets are the same in nanoseconds at both grades, so one set of
+timing views serves both. Only the minimum period of clk_core in a view
+depends on the grade. It is the period less the worst internal slack, which
+includes the setup uncertainty of 3% of the period, so the handed-off views,
+written at 90 MHz, give a minimum period 42 ps shorter than views written at
+80 MHz would.
 
 The timing views cover functional mode only. Their setup and hold arcs
 include the block's 5% on-chip-variation derate, and their clock-to-output
 arcs carry none, so the parent puts its own derate on the block's delay arcs
-but not on its checks.
+but not on its checks. The read-back times the views with that derate set
+in the parent.
 
 Outline and supplies
 --------------------
@@ -67,8 +99,8 @@ starting at (4.60, 5.44). The floorplan holds this die from release 1.3 on,
 so the pins stand where release 1.3 put them.
 
 The supplies are VDD (1.8 V) and VSS. Their pins are the block's met5 straps,
-which run east to west across the core (x = 4.60 to 3,180.90 um): 40 VDD and
-38 VSS straps. Most are 1.6 um wide on a 54.4 um pitch for each net, VDD from
+which run east to west across the core (x = 4.60 to 3,176.76 um), 40 of VDD
+and 38 of VSS. Most are 1.6 um wide on a 54.4 um pitch for each net, VDD from
 y = 19.04 um and VSS from y = 46.24 um (centres). Straps 1.74 um wide lie
 over the SRAM supply stripes, VDD at y = 103.03, 774.87, 1,186.33 and
 1,858.17 um and VSS at 99.63, 778.27, 1,182.93 and 1,861.57 um. A parent
@@ -80,172 +112,350 @@ over it only on met5 and on the reserved met4 tracks.
 Pins
 ----
 
-Pin centres are given. Pins on the west and east edges are met3 rectangles
-1.0 um deep; pins on the north and south edges are met4 rectangles 0.3 um
-wide and 1.0 um deep.
+Pin centres are given, from the release build's abstract. Pins on the west
+and east edges are met3 rectangles 1.0 um deep and 0.3 um wide, on a pitch
+of 1.36 um. Pins on the north and south edges are met4 rectangles 0.3 um
+wide and 1.0 um deep, on a pitch of 0.92 um that skips the reserved tracks.
+The bits of every bus ascend from index 0 at the lowest y or x.
 
 ====================  =====  =====  ========================================
 Ports                 Edge   Layer  Position (um)
 ====================  =====  =====  ========================================
-fe_det_gate[3:0]      west   met3   y = 904.74 to 908.82
-fe_laser_trig[3:0]    west   met3   y = 910.18 to 914.26
-fe_photon_time[95:0]  west   met3   y = 915.62 to 1,044.82
-fe_photon_valid[3:0]  west   met3   y = 1,046.18 to 1,050.26
-fe_sync_time[23:0]    west   met3   y = 1,051.62 to 1,082.90
-fe_sync_valid         west   met3   y = 1,084.26
-img_data[63:0]        east   met3   y = 949.62 to 1,035.30
-img_last              east   met3   y = 1,036.66
-img_ready             east   met3   y = 1,038.02
-img_valid             east   met3   y = 1,039.38
-beam_line             north  met4   x = 300.38
-beam_pixel            north  met4   x = 301.30
-ahb_haddr[11:0]       north  met4   x = 1,537.78 to 1,551.58
-ahb_hrdata[31:0]      north  met4   x = 1,552.50 to 1,595.74
-hclk                  north  met4   x = 1,591.14
-hresetn               north  met4   x = 1,592.06
-clk_core              north  met4   x = 1,592.98
-core_rst_n            north  met4   x = 1,594.82
-ahb_hready            north  met4   x = 1,596.66
-ahb_hreadyout         north  met4   x = 1,598.50
-ahb_hresp             north  met4   x = 1,599.42
-ahb_hsel              north  met4   x = 1,600.34
-ahb_hsize[2:0]        north  met4   x = 1,602.18 to 1,604.02
-ahb_htrans[1:0]       north  met4   x = 1,605.86 to 1,606.78
-ahb_hwdata[31:0]      north  met4   x = 1,607.70 to 1,646.34
-ahb_hwrite            north  met4   x = 1,647.26
-scan_en               south  met4   x = 1,581.02
-scan_in[7:0]          south  met4   x = 1,581.94 to 1,591.14
-scan_out[7:0]         south  met4   x = 1,592.06 to 1,600.34
-test_mode             south  met4   x = 1,602.18
+fe_det_gate[3:0]      west   met3   y = 903.38 to 907.46
+fe_laser_trig[3:0]    west   met3   y = 908.82 to 912.90
+fe_photon_time[95:0]  west   met3   y = 914.26 to 1,043.46
+fe_photon_valid[3:0]  west   met3   y = 1,044.82 to 1,048.90
+fe_sync_time[23:0]    west   met3   y = 1,050.26 to 1,081.54
+fe_sync_valid         west   met3   y = 1,082.90
+img_data[63:0]        east   met3   y = 948.26 to 1,033.94
+img_last              east   met3   y = 1,035.30
+img_ready             east   met3   y = 1,036.66
+img_valid             east   met3   y = 1,038.02
+beam_line             north  met4   x = 299.46
+beam_pixel            north  met4   x = 300.38
+ahb_haddr[11:0]       north  met4   x = 1,534.10 to 1,547.90
+ahb_hrdata[31:0]      north  met4   x = 1,548.82 to 1,592.06
+hclk                  north  met4   x = 1,587.46
+hresetn               north  met4   x = 1,588.38
+clk_core              north  met4   x = 1,589.30
+core_rst_n            north  met4   x = 1,591.14
+ahb_hready            north  met4   x = 1,592.98
+ahb_hreadyout         north  met4   x = 1,594.82
+ahb_hresp             north  met4   x = 1,595.74
+ahb_hsel              north  met4   x = 1,596.66
+ahb_hsize[2:0]        north  met4   x = 1,598.50 to 1,600.34
+ahb_htrans[1:0]       north  met4   x = 1,602.18 to 1,603.10
+ahb_hwdata[31:0]      north  met4   x = 1,604.02 to 1,642.66
+ahb_hwrite            north  met4   x = 1,643.58
+scan_en               south  met4   x = 1,578.26
+scan_in[7:0]          south  met4   x = 1,580.10 to 1,588.38
+scan_out[7:0]         south  met4   x = 1,589.30 to 1,598.50
+test_mode             south  met4   x = 1,599.42
 ====================  =====  =====  ========================================
 
-The north pins share the stretch above the corridor with the clock and reset
-pins, so the ranges of ``ahb_hrdata`` and the clock pins interleave. No met4
-pin lies on a reserved track. Every port other than the two clock ports meets
-exactly one buffer inside the block.
+The AHB pins share the stretch above the corridor with the clock and reset
+pins, which stand between ``ahb_hrdata[30]`` (1,585.62 um) and
+``ahb_hrdata[31]`` (1,592.06 um). No met4 pin lies on a
+reserved track. Every port but ``ahb_htrans[0]`` meets exactly one buffer
+inside the block, which on ``clk_core`` and ``hclk`` is the root of the
+clock trunk. ``ahb_htrans[0]`` has no load, because the slave takes SEQ and
+NONSEQ transfers alike.
 
 Reserved met4 tracks
 --------------------
 
 Every fourth met4 track, at x = 0.46 + 3.68k um, is kept free of block wire
-for the chip's feedthroughs: 865 tracks. The eight SRAMs stand in four columns
-that span y = 97.40 to 780.48 and 1,180.70 to 1,863.78 um and carry their own
-met4, so 452 tracks (113 under each column) cannot carry a feedthrough from
-edge to edge. The other 413 are free from the south edge to the north edge:
+for the chip's feedthroughs, 865 tracks in all. The eight SRAMs stand in four
+columns that span y = 97.40 to 780.50 and 1,180.70 to 1,863.80 um and carry
+their own met4, so 452 tracks (113 under each column) cannot carry a
+feedthrough from edge to edge. The other 413 are free from the south edge to
+the north edge, as the macro placement of the release build gives them.
 
 =====================  ======
 x range (um)           Tracks
 =====================  ======
 0.46 to 596.62         163
-1,016.14 to 1,115.50   28
-1,535.02 to 1,652.78   33
-2,072.30 to 2,167.98   27
-2,587.50 to 3,179.98   162
+1,016.14 to 1,111.82   27
+1,531.34 to 1,649.10   33
+2,068.62 to 2,164.30   27
+2,583.82 to 3,179.98   163
 =====================  ======
 
-The macro columns start at x = 598.11, 1,116.99, 1,654.27 and 2,169.47 um and
-are 416.54 um wide. Between the two macro rows (y = 780.48 to 1,180.70 um)
-and above and below them, all 865 tracks are free of block wire. The rules
-report on the routed block lists any block wire on a reserved track (none in
-the release run).
+The macro columns start at x = 598.11, 1,113.31, 1,650.59 and 2,165.79 um
+and are 416.54 um wide. Between the two macro rows (y = 780.50 to
+1,180.70 um) and above and below them, all 865 tracks are free of block
+wire. The rules report on the routed block lists any block wire on a
+reserved track, and found none in the release run.
 
-Timing at the boundary
-----------------------
+Clocks
+------
 
-Port budgets count from the mean clock arrival of the port's clock, and stay
-in nanoseconds at both grades of clk_core, so a faster grade leaves the block
-less of each period:
+clk_core and hclk are asynchronous in functional mode, and every crossing
+goes through a synchronizer or is held by a handshake (Specification, Clocks,
+resets and modes). Each clock has its own tree from its pin, and the two
+trees share no cell.
 
-=========================  ==========  ===============  ===============
-Ports                      Clock       80 MHz           90 MHz
-=========================  ==========  ===============  ===============
-``fe_`` (west)             clk_core    8.1 of 12.5 ns   8.1 of 11.111 ns
-``img_`` (east)            clk_core    5.6 of 12.5 ns   5.6 of 11.111 ns
-``beam_`` (north, inputs)  clk_core    5.0 of 12.5 ns   5.0 of 11.111 ns
-``ahb_`` (north)           hclk        11.0 of 20 ns    11.0 of 20 ns
-scan ports, shift mode     both        20 of 40 ns      20 of 40 ns
-=========================  ==========  ===============  ===============
+The tables give each clock's arrival at the clock pins of its tree from the
+clock pin at 0 ns, on the sign-off's parasitics with the constraints' 5%
+on-chip-variation derate. The sinks are every register and latch clock pin,
+and on clk_core also the 16 SRAM clock pins. The insertion delay is the
+latest late arrival, and the skew is the spread of the late or of the early
+arrivals. The port budgets count from the mean arrival, which is the mean
+over the clock's registers of the midpoint between early and late arrival,
+with SRAMs and clock gates left out, as the sign-off's clocks check takes
+it. The port registers are those on paths from or to the ports, 224 of
+clk_core and 2,052 of hclk. The sign-off holds the largest distance of a port
+register from the mean to 0.5 ns on clk_core and to 0.6 ns on hclk. In both
+tables the mean over every register and that distance are the sign-off's
+clocks check of the 80 MHz run (``clock_arrival`` figures and ``port_skew``
+items of its report), which the session of Measurement sessions repeats to
+the digits shown. The mean at the port registers is the session's, over the
+sign-off's list of port registers.
 
-The mean arrivals below are those that the sign-off measured on the release
-1.5 layout, which both grades share. The count copies of ``u_ahb`` are
-clocked earlier than the rest of hclk on purpose (Specification, Release
-1.5), so hclk's mean came 0.032 ns earlier at ss than in release 1.4, and
-clk_core's moved 0.015 ns earlier with its tree.
+clk_core has 8,508 register and latch clock pins and 16 SRAM clock pins.
+The insertion and skew rows are those of the project's clock report in the
+release run (``make checks``), and the session of Measurement sessions gives
+the same figures at every corner.
 
-============================  ========  ========  ========
-Clock arrival (ns)            ss        tt        ff
-============================  ========  ========  ========
-clk_core, mean                3.053     1.711     1.126
-hclk, mean                    3.356     1.843     1.205
-============================  ========  ========  ========
+=============================================  ========  ========  ========
+clk_core (ns)                                  ss        tt        ff
+=============================================  ========  ========  ========
+earliest late arrival                          3.027     1.674     1.096
+latest late arrival (insertion delay)          3.343     1.890     1.259
+skew of late arrivals                          0.316     0.216     0.163
+skew of early arrivals                         0.286     0.195     0.148
+mean arrival, every register                   3.053     1.711     1.126
+mean arrival, port registers                   3.007     1.702     1.123
+largest distance of a port register from       0.142     0.060     0.027
+the mean
+=============================================  ========  ========  ========
 
-The worst port slacks, from an OpenSTA session on the release layout with the
-sign-off's parasitics and each grade's functional constraints:
+The specification holds clk_core to 3.5 ns of insertion delay and 0.6 ns of
+skew at every corner. At ss the latest sink is
+``u_drain.word_gen[3].word_q[23]`` and the earliest
+``u_xtalk.lane_gen[4].lane_unit.product[23]``. The latest SRAM clock pin is
+``g_bank[6].u_bank.u_sram.u_macro/clk0`` at 3.262 ns.
 
-=====================  ===============  ===============  ===============
-Ports                  80 MHz setup,    90 MHz setup,    hold, ff
-                       ss (ns)          ss (ns)          (ns)
-=====================  ===============  ===============  ===============
-``fe_`` inputs         1.797            0.450            0.160
-``fe_`` outputs        1.775            0.428            0.197
-``beam_`` inputs       4.565            3.218            0.373
-``img_ready``          2.690            1.343            0.156
-``img_`` outputs       4.103            2.756            0.348
-``ahb_`` inputs        2.018            2.018            0.122
-``ahb_`` outputs       2.192            2.192            0.349
-=====================  ===============  ===============  ===============
+hclk has 2,063 register clock pins and 2 lockup latches. No project check
+measures its whole tree, so the arrival and skew rows come from the session
+of Measurement sessions.
 
-Corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Insertion and skew
-of clk_core are given in the README from the project's clock report.
+=============================================  ==============  ==============  ==============
+hclk (ns)                                      ss              tt              ff
+=============================================  ==============  ==============  ==============
+earliest late arrival                          3.171           1.751           1.149
+latest late arrival (insertion delay)          3.745           2.079           1.369
+skew of late arrivals                          0.574           0.328           0.220
+skew of early arrivals                         0.519           0.297           0.199
+late arrivals of the 256 count copies          3.171 to 3.186  1.751 to 1.762  1.149 to 1.158
+late arrivals of the other 1,809 sinks         3.445 to 3.745  1.877 to 2.079  1.223 to 1.369
+mean arrival, every register                   3.356           1.843           1.205
+mean arrival, port registers                   3.356           1.843           1.204
+largest distance of a port register from       0.337           0.176           0.110
+the mean
+=============================================  ==============  ==============  ==============
+
+The count copies of ``u_ahb`` (``u_ahb.count_copy``), which capture the
+status snapshot from clk_core in shift mode, keep their own branch arrival
+and are clocked earlier than the rest of hclk on purpose (Specification,
+Clock trees). They are the earliest hclk sinks and the port registers
+farthest from the mean. The latest sink is
+``u_ahb.coef_gen[20].word_q[14]`` at ss and ``u_ahb.error_second`` at tt and
+ff. The specification sets no insertion or skew limit of its own for hclk.
+Note that its latest arrival at ss, 3.745 ns, lies beyond the 3.5 ns that
+clk_core is held to, and that its skew of late arrivals at ss is 26 ps
+under clk_core's 0.6 ns.
+
+In the hand-off constraints each budget counts from the arrival at one
+register's clock pin, the register nearest the mean at every corner
+(``-reference_pin``), which is ``g_bank[1].u_bank.update8_inc[0]`` for
+clk_core and ``u_ahb.coef_gen[26].word_q[16]`` for hclk. A parent that
+balances its own registers to the block's takes the mean arrivals above.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
-and met4 only; met1 and met2 of a trunk net lie only inside the cell whose
+and met4 only, and met1 and met2 of a trunk net lie only inside the cell whose
 pin they reach (product rule 1). A trunk net is every clock net with a clock
 buffer below it, through buffers, inverters and clock gates. The trunk wires
 have the layers' default width and spacing (0.30 um on met3 and met4), as
 every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
-buffers. The routed block has 771 trunk nets with 82.5 mm of wire on met3 and
-59.9 mm on met4.
+buffers. The routed block has 771 trunk nets with 82.5 mm of wire on met3
+and 59.9 mm on met4 (rules report of the release run).
 
-The two clocks are asynchronous in functional mode; every crossing goes
-through a synchronizer or is held by a handshake (Specification, Clocks,
-resets and modes).
+Timing at the boundary
+----------------------
+
+A budget is the time that the parent and the chip take outside the block, the
+constraints' maximum input or output delay, counted from the mean arrival of
+the port's clock. The minimum delay is 0 at every port. Inputs are driven by
+``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF. The budgets stay in
+nanoseconds at both grades, so the faster grade leaves the block less of
+each period.
+
+=========================  ========  =================  =================  ==============
+Ports                      Clock     func, 80 MHz       func, 90 MHz       shift
+=========================  ========  =================  =================  ==============
+``fe_`` (west)             clk_core  8.1 of 12.5 ns     8.1 of 11.111 ns   20 of 40 ns
+``img_`` (east)            clk_core  5.6 of 12.5 ns     5.6 of 11.111 ns   20 of 40 ns
+``beam_`` (north, inputs)  clk_core  5.0 of 12.5 ns     5.0 of 11.111 ns   20 of 40 ns
+``ahb_`` (north)           hclk      11.0 of 20 ns      11.0 of 20 ns      20 of 40 ns
+``scan_in``, ``scan_out``  clk_core  6.25 of 12.5 ns    6.25 of 11.111 ns  20 of 40 ns
+(south)
+``core_rst_n``             none      at most 6.25 ns    at most 5.556 ns   at most 20 ns
+``hresetn``                none      at most 10 ns      at most 10 ns      at most 20 ns
+``test_mode``,             none      held at 0          held at 0          held at 1
+``scan_en``
+=========================  ========  =================  =================  ==============
+
+Both resets are asynchronous at the pins. Each is bounded from its pin to
+the registers by a maximum delay that ignores the clock arrivals, and has no
+hold check. ``test_mode`` and ``scan_en`` are held by case analysis, so
+they are not timed.
+
+The worst port slacks of release 1.5 come from the OpenSTA sessions of
+Measurement sessions, with setup at ss and hold at ff. Hold is the same at
+both grades and in both modes. Each figure is the least slack over every path
+from an input or to an output of the row, and each equals the worst of that
+row's ports in the sign-off's own path lists of the release run.
+
+=====================  ==========  ==========  ==========  ==========
+Ports                  Setup,      Setup,      Setup,      Hold, ff
+                       80 MHz      90 MHz      shift       (ns)
+                       (ns)        (ns)        (ns)
+=====================  ==========  ==========  ==========  ==========
+``fe_`` inputs         1.797       0.450       16.572      0.161
+``fe_`` outputs        2.029       0.682       16.804      0.260
+``beam_`` inputs       4.566       3.218       16.241      0.373
+``img_ready``          2.691       1.343       14.966      0.165
+``img_`` outputs       4.358       3.011       16.633      0.440
+``ahb_`` inputs        2.018       2.018       12.418      0.122
+``ahb_`` outputs       2.465       2.465       12.865      0.443
+``scan_in``            3.945       2.598       16.870      0.258
+``scan_out``           4.571       3.224       17.496      0.276
+=====================  ==========  ==========  ==========  ==========
+
+The west inputs at 90 MHz are the tightest ports, with 0.450 ns at
+``fe_photon_valid[1]``.
+
+Measurement sessions
+--------------------
+
+No committed script makes the hclk arrivals or the port slacks, so they were
+measured outside make, in OpenSTA sessions on the release 1.5 build's
+sign-off database and parasitics. Each session reads, in this order (paths in
+the release build's folder)::
+
+  openroad -no_init -no_splash -threads 2
+  read_liberty sky130_fd_sc_hd__CORNER.lib       (the kit's, at the corner)
+  read_liberty sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  read_db   build/signoff/mallet_pie/layout/final.odb
+  read_spef build/signoff/mallet_pie/parasitics/CORNER.spef
+  set ::clock_tree_built 1
+  read_sdc  constraints/mallet_pie_grade_80.sdc  (or _90.sdc)
+  read_sdc  constraints/mallet_pie_func.sdc      (or mallet_pie_shift.sdc alone)
+  set_propagated_clock [all_clocks]
+  read_spef build/signoff/mallet_pie/parasitics/CORNER.spef
+
+The SPEF is read again after the constraints, as the sign-off does, because
+a load that the constraints set after the first read is timed wrongly until
+then. The clock sinks are found by following each clock pin's net through
+buffers, inverters and clock gates, as the project's clock report does, and
+each sink's late and early arrival is the pin's ``arrival_max`` and
+``arrival_min`` of its active edge. The mean is ``mean_clock_arrival`` from
+the sign-off's ``/opt/signoff/sdc.tcl``, which the constraints source.
+The port slacks are the least slack of ``find_timing_paths`` from each input
+group or to each output group, for setup at ss and for hold at ff.
+
+Seven sessions were run: ss, tt and ff under the 80 MHz constraints, ss and
+ff under the 90 MHz constraints, and ss and ff under the shift constraints.
+The ff session under the shift constraints also gave the worst hold between
+the clocks, from ``find_timing_paths -from`` one clock ``-to`` the other.
+Their clk_core figures equal the project's clock report at every corner
+(3.343 and 0.316 ns at ss), their hclk means and port-register distances
+equal the sign-off's clocks check, and each session's worst setup and hold
+equal the sign-off's at that corner and mode (setup +1.576, +0.229 and
++12.233 ns at ss, hold +0.037 ns at ff). A later release must repeat these
+sessions on its own build.
 
 Shift mode
 ----------
 
-In shift mode both clock ports are driven from the tester's one 25 MHz clock
-(40 ns), ``test_mode`` is 1, which bypasses both reset synchronizers and
-deselects the SRAMs, and ``scan_en`` is 1. Eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, seven of 1,321 flops and one of 1,322,
-and every chain starts and ends at a clk_core flop beside its scan pins. The
-two chains that hold the hclk flops pass from clk_core to hclk and back
-through a lockup latch each way.
-In functional mode ``test_mode`` and ``scan_en`` are held at 0 by the parent.
+The block is tested by full scan on eight chains. Every flop is on one of
+them, and chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 3
+holds 1,322 flops and the other seven 1,321 each. The scan shift check of the
+release run shifted 200 bits through every chain intact. Every chain starts
+and ends at a clk_core flop beside its scan pins. Chains 1 and 3 hold the
+hclk flops and pass from clk_core to hclk and back through a lockup latch
+each way, and no chain ends on a synchronizer's first stage.
 
-The capture cycles are clocked the same way, with both clock ports driven
-from the tester's one clock, and the shift constraints time every path
-between the two clock domains as within one clock. The skew between the
-``clk_core`` and ``hclk`` pins of the block must therefore stay within
-50 ps in shift and capture, the hold uncertainty of the shift constraints.
-The two trees share no cell, so the constraints' OCV counts in full on
-both, and the block's own hold figures between the domains are given with
-that 50 ps already taken.
+=========================  ===========  =========  ==========================================
+Step                       test_mode    scan_en    Clocks and other inputs
+=========================  ===========  =========  ==========================================
+shift (load and unload)    1            1          both clock ports from the tester's one
+                                                   25 MHz clock, 1,322 cycles for the longest
+                                                   chain, both resets held released
+capture                    1            0          the same clock on both ports, functional
+                                                   inputs within their 20 ns shift budgets
+functional operation       0            0          clk_core and hclk from their own sources
+=========================  ===========  =========  ==========================================
+
+``test_mode`` bypasses both reset synchronizers, so each reset reaches its
+registers straight from its pin, and it deselects both ports of every SRAM
+and opens their clock gates. ``scan_en`` opens every register clock gate and
+selects the chains. In functional mode the parent holds ``test_mode`` and
+``scan_en`` at 0. In the netlist each ``scan_out[k]`` is driven by the last
+flop of its chain in every mode, so it toggles in functional operation too.
+
+There is no separate capture mode. The shift constraints time
+every path within and between the two trees at 40 ns with both clocks from
+one source, and this covers the capture cycles. They take 50 ps of hold
+uncertainty, and the two trees share no cell, so the constraints' on-chip
+variation counts in full on both. The tester must therefore drive
+``clk_core`` and ``hclk`` from its one clock with at most 50 ps of skew
+between the two pins at the block, in shift and in capture. With the 50 ps
+already taken, the worst hold between the domains in shift is +0.060 ns at
+ff, from ``u_config.commit_needed`` (clk_core) into the first stage of the
+synchronizer ``u_ahb.u_needed_sync``, and +0.123 ns from hclk into clk_core
+(ff session under the shift constraints). The worst hold of the mode,
++0.037 ns at ff, lies within hclk, on the scan hop from
+``u_ahb.coef_gen[1].word_q[6]`` to ``u_ahb.coef_gen[6].word_q[6]``.
+
+Because ``scan_en`` and ``test_mode`` are held by case analysis, their own
+delay to the flops is not timed, so where the tester changes ``scan_en``
+around the capture edge is not covered by the block's constraints. No
+capture cycle was simulated with both domains (Release 1.5 run record, What
+failed or went unchecked).
 
 Power and IR drop
 -----------------
 
-At the bench's sustained workload (one photon a channel a cycle, all four
-channels) the block takes 96.30 mW at 80 MHz and 102.06 mW at 90 MHz, at the
-typical corner with extracted parasitics: 60.42 and 61.89 mW in the eight
-SRAMs, 13.10 and 14.59 mW in the clock networks, 17.89 and 20.10 mW in the
-registers and the rest in the logic. Both power goals of the 80 MHz product
-(125 mW in all, 13.5 mW in the clock networks) are met. Each SRAM is counted at its
-typical view's power at the workload plus 6.0 mW that the limits add to each
-SRAM, which is above the specification's 6 mW at full activity. The static
-IR drop at that power is 0.042% of 1.8 V at 80 MHz and 0.048% at 90 MHz on
-the worst rail, with every met5 supply pin taken as a feed. The chip's own
-feed points and grid add to this drop, and the 2% limit is shared between
+The figures are the sign-off's power and IR checks of the release run, one
+for each grade's configuration.
+
+===========================================  ==================  ==================
+Figure                                       80 MHz              90 MHz
+===========================================  ==================  ==================
+power at the workload                        96.30 mW            102.06 mW
+eight SRAMs                                  60.42 mW            61.89 mW
+clock networks                               13.095 mW           14.586 mW
+registers                                    17.89 mW            20.10 mW
+other logic                                  4.89 mW             5.48 mW
+static IR drop, VDD                          0.042% (0.76 mV)    0.048% (0.86 mV)
+static IR drop, VSS                          0.036% (0.64 mV)    0.040% (0.72 mV)
+===========================================  ==================  ==================
+
+The power is that of the bench's workload run (one photon a channel a cycle
+on all four channels) in functional mode at tt_025C_1v80 with the extracted
+parasitics, with clk_core at 12.5 ns or 11.111 ns by configuration and hclk
+at 20 ns. Its activity comes from a run without cell delays, so glitch power
+is left out. Both power goals of the 80 MHz product (125 mW in all, 13.5 mW
+in the clock networks) are met. Each SRAM is counted at its typical view's
+power at the workload plus 6.0 mW that the limits add to each SRAM (7.55 mW
+a macro at 80 MHz), which is above the specification's 6 mW at full
+activity.
+
+The IR drop is static, at that power, with every met5 supply pin taken as an
+ideal feed (40 VDD and 38 VSS straps). The chip's own feed points and grid
+add to this drop, and the specification's 2% for each rail is shared between
 the block and the chip.
 
 Estimates from the typical-only SRAM view
@@ -254,65 +464,55 @@ Estimates from the typical-only SRAM view
 The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
 every corner from that view with twice the cells' derate (10%), so every path
 to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
-the IR-drop analysis are estimates.
-
-Release 1.5
------------
-
-Release 1.5 has release 1.4's netlist, function, ports, pins, pin order,
-outline, supplies and grades. It is laid out anew with 9 hold buffers in
-place of 3,178, so every view is renewed. The count copies of ``u_ahb``,
-which the status registers read in hclk, are clocked about 0.3 ns earlier at
-ss than the rest of hclk, so hclk's skew at its port registers is 0.337 ns
-at ss against 0.169 ns, within its 0.6 ns limit. In shift and capture the
-tester must keep the two clock pins within 50 ps of each other (Shift
-mode).
-
-Release 1.4
------------
-
-Release 1.4 has release 1.3's function, ports, pins, pin order, outline and
-supplies; the floorplan holds release 1.3's die, so every pin is where it
-was. It is laid out anew to the 90 MHz grade, so every view is renewed, and
-the hand-off carries the functional constraints of both grades. hclk's tree
-is new and reaches the registers about 1 ns earlier at ss; a parent that
-balances its own hclk registers to the block's takes the new mean arrivals
-above.
-
-Release 1.3
------------
-
-Release 1.3 has release 1.2's function, ports, pins, pin order, outline and
-supplies; it is laid out anew, so every view is renewed. Each SRAM port's
-clock now passes a clock gate, and 34 more gates clock register groups that
-load rarely, all opened by ``scan_en`` or ``test_mode`` in shift mode.
-The registers at the west ports stand beside their pins, and the scan chains
-start and end beside the south scan pins. A parent that relies on release
-1.2's figures takes the new clock arrivals, port arcs and power below.
-
-Release 1.2
------------
-
-Release 1.2 changes when ``fe_laser_trig`` and ``fe_det_gate`` take a new
-line's pattern entry: two cycles after the line marker's capture, and the
-entry is kept for the line (Interface, Triggers and gates). A parent that
-relies on release 1.1's timing of those outputs must follow the new one. The
-port list, pins, pin order, outline, supplies and clock tree are those of
-release 1.1, and the sign-off's frozen check compares them with release
-1.1's database. The timing views, netlists, SPEF and GDS are renewed; port
-arcs moved by the new logic behind the trigger and gate registers and by the
-changed wiring, not by any change at the pins.
+the IR-drop analysis are estimates. The IR drop also rests on ideal feeds at
+the met5 pins, as stated above.
 
 Sign-off
 --------
 
-At release 1.5 the block is signed off at both grades: the sign-off command
-passed on the release run for the 80 MHz product with its power goals
-(SIGNOFF PASS, 30 checks) and for the 90 MHz grade (SIGNOFF PASS, 29
-checks), and again with the release bars for each (``signoff run
---release``). The project's rules report, clock, scan-shift and
-four-state checks passed on release 1.5, and no block wire lies on a
-reserved track. Releases 1.0 to 1.4 are rebuilt from their own commits
-(README, Releases).
-The estimates above (IR drop with ideal feeds, the SRAM's typical-only view)
-stand as stated.
+Release 1.5 is signed off at both grades. On the release run the sign-off
+command passed for the 80 MHz product with its power goals (SIGNOFF PASS, 30
+checks) and for the 90 MHz grade (SIGNOFF PASS, 29 checks), and the release
+bars passed for each (``signoff run --release``, 31 and 30 checks). The
+project's rules report, clock report, scan shift and four-state checks
+passed, and the views were read back at both grades (Release 1.5 run
+record). The figures of Measurement sessions are not part of any sign-off
+check.
+
+Changes by release
+------------------
+
+Each release renews every view. The table gives what a parent must change
+from the release before.
+
+=======  =========  ==================================================================
+Release  Commit     What changed for a parent
+=======  =========  ==================================================================
+1.5      c5e5684    Release 1.4's netlist, function, ports, pins, outline, supplies
+                    and grades, laid out anew with 7 hold buffers in place of 3,178.
+                    The hclk count-copy branch arrives earlier than the rest of hclk
+                    (3.17 to 3.19 ns against 3.45 to 3.75 ns late at ss), so hclk's
+                    mean at ss is 3.356 ns in place of 3.388 ns and its port skew
+                    0.337 ns in place of 0.169 ns. clk_core's mean at ss is 3.053 ns
+                    in place of 3.068 ns. The tester must keep the two clock pins
+                    within 50 ps in shift and capture.
+1.4      52c826a    Release 1.3's function, ports, pins, pin order, outline and
+                    supplies, laid out anew to the 90 MHz grade. The hand-off carries
+                    the functional constraints of both grades. hclk's tree is new and
+                    reaches its registers about 1 ns earlier at ss (mean 3.388 ns in
+                    place of 4.416 ns), so a parent that balances its hclk registers
+                    to the block's takes the new means.
+1.3      37b81b1    Release 1.2's function and ports on a new layout and a die of
+                    3,181.36 x 1,988.32 um in place of 3,185.50 x 1,991.04 um, so
+                    every pin moved, in the same order. Each SRAM port's clock passes
+                    a clock gate, and 34 more gates clock register groups that load
+                    rarely, all opened by ``scan_en`` or ``test_mode`` in shift mode.
+                    The west port registers stand beside their pins, and the chains
+                    start and end beside the scan pins. Clock arrivals, port arcs and
+                    power are new.
+1.2      cb47021    ``fe_laser_trig`` and ``fe_det_gate`` take a new line's pattern
+                    entry two cycles after the line marker's capture and keep it for
+                    the line (Interface, Triggers and gates). Ports, pins, outline,
+                    supplies and clock tree are release 1.1's. Port arcs moved with
+                    the new logic behind those registers and the changed wiring.
+=======  =========  ==================================================================
