@@ -281,8 +281,9 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - Port budgets count from the mean arrival of every clk_core register,
        so a large group clocked late on purpose moves every port's budget.
      - minor
-     - No group is clocked apart on purpose. The mean arrival of each grade
-       and corner is stated in the integration notes with the port slacks.
+     - Up to release 1.4 no group was clocked apart on purpose. The mean
+       arrival of each grade and corner is stated in the integration notes
+       with the port slacks.
        Release 1.5 clocks hclk's count copies at their own arrival (W5),
        which moved hclk's mean about 0.03 ns earlier at ss, and the
        integration notes state it.

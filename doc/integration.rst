@@ -224,6 +224,8 @@ earliest late arrival                          3.027     1.674     1.096
 latest late arrival (insertion delay)          3.343     1.890     1.259
 skew of late arrivals                          0.316     0.216     0.163
 skew of early arrivals                         0.286     0.195     0.148
+earliest and latest early arrival              2.739,    1.514,    0.992,
+                                               3.025     1.710     1.140
 mean arrival, every register                   3.053     1.711     1.126
 mean arrival, port registers                   3.007     1.702     1.123
 largest distance of a port register from       0.142     0.060     0.027
@@ -247,6 +249,7 @@ earliest late arrival                          3.171           1.751           1
 latest late arrival (insertion delay)          3.745           2.079           1.369
 skew of late arrivals                          0.574           0.328           0.220
 skew of early arrivals                         0.519           0.297           0.199
+earliest and latest early arrival              2.869, 3.388    1.584, 1.881    1.040, 1.239
 late arrivals of the 256 count copies          3.171 to 3.186  1.751 to 1.762  1.149 to 1.158
 late arrivals of the other 1,809 sinks         3.445 to 3.745  1.877 to 2.079  1.223 to 1.369
 mean arrival, every register                   3.356           1.843           1.205
@@ -266,11 +269,14 @@ Note that its latest arrival at ss, 3.745 ns, lies beyond the 3.5 ns that
 clk_core is held to, and that its skew of late arrivals at ss is 26 ps
 under clk_core's 0.6 ns.
 
-In the hand-off constraints each budget counts from the arrival at one
-register's clock pin, the register nearest the mean at every corner
-(``-reference_pin``), which is ``g_bank[1].u_bank.update8_inc[0]`` for
-clk_core and ``u_ahb.coef_gen[26].word_q[16]`` for hclk. A parent that
-balances its own registers to the block's takes the mean arrivals above.
+The mean arrival over every register is the origin of the port budgets.
+The constraints name it as one register's clock pin, the register whose
+arrival lies nearest the mean at every corner (``-reference_pin``). This is
+``g_bank[1].u_bank.update8_inc[0]`` for clk_core, at 3.053, 1.722 and
+1.141 ns at ss, tt and ff (midway between early and late), and
+``u_ahb.coef_gen[26].word_q[16]`` for hclk, at 3.356, 1.844 and 1.203 ns
+(session of Measurement sessions). A parent that balances its own registers
+to the block's takes the mean arrivals above.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
 and met4 only, and met1 and met2 of a trunk net lie only inside the cell whose
@@ -405,17 +411,22 @@ selects the chains. In functional mode the parent holds ``test_mode`` and
 ``scan_en`` at 0. In the netlist each ``scan_out[k]`` is driven by the last
 flop of its chain in every mode, so it toggles in functional operation too.
 
-There is no separate capture mode. The shift constraints time
-every path within and between the two trees at 40 ns with both clocks from
-one source, and this covers the capture cycles. They take 50 ps of hold
+The capture cycles have no constraints of their own. The shift constraints
+hold ``scan_en`` at 1, but every flop's functional D input is still timed
+under them, as its scan input is, so they time every path that a capture
+cycle uses, within and between the two trees, at 40 ns with both clocks from
+one source. The functional constraints time the same D inputs at the
+functional periods within each clock. The shift constraints take 50 ps of hold
 uncertainty, and the two trees share no cell, so the constraints' on-chip
 variation counts in full on both. The tester must therefore drive
 ``clk_core`` and ``hclk`` from its one clock with at most 50 ps of skew
 between the two pins at the block, in shift and in capture. With the 50 ps
-already taken, the worst hold between the domains in shift is +0.060 ns at
-ff, from ``u_config.commit_needed`` (clk_core) into the first stage of the
-synchronizer ``u_ahb.u_needed_sync``, and +0.123 ns from hclk into clk_core
-(ff session under the shift constraints). The worst hold of the mode,
+already taken, the worst hold between the domains under the shift
+constraints is +0.060 ns at ff, from ``u_config.commit_needed`` (clk_core)
+into the D input of the synchronizer ``u_ahb.u_needed_sync``'s first stage,
+and +0.123 ns from hclk into clk_core, into the D input of
+``u_config.channel_gen[0].window_q[120]`` (ff session under the shift
+constraints). The worst hold of the mode,
 +0.037 ns at ff, lies within hclk, on the scan hop from
 ``u_ahb.coef_gen[1].word_q[6]`` to ``u_ahb.coef_gen[6].word_q[6]``.
 

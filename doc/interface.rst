@@ -10,16 +10,19 @@ visible to logic in cycle *n* + 1.
 Ports
 -----
 
-Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF.
-Budgets count from the mean clock arrival at the registers.
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF. The
+budget is the functional mode's, at both grades, and counts from the mean
+clock arrival at the registers. Every port's budget in shift mode is 20 ns
+of 40 ns. The modes, grades and reset bounds are in Integration notes,
+Timing at the boundary.
 
 ============================  ===  ========  =====  ========  =========================================
 Port                          Dir  Clock     Edge   Budget    Use
 ============================  ===  ========  =====  ========  =========================================
 ``clk_core``                  in             north            core clock, 80 or 90 MHz by grade, locked to the laser
-``core_rst_n``                in             north            core reset, active low
+``core_rst_n``                in             north  bounded   core reset, active low, asynchronous
 ``hclk``                      in             north            AHB clock, 50 MHz, asynchronous
-``hresetn``                   in             north            AHB reset, active low
+``hresetn``                   in             north  bounded   AHB reset, active low, asynchronous
 ``fe_sync_time[23:0]``        in   clk_core  west   8.1 ns    laser sync timestamp
 ``fe_sync_valid``             in   clk_core  west   8.1 ns    a sync in this cycle
 ``fe_photon_time[95:0]``      in   clk_core  west   8.1 ns    channel *c* in bits 24c+23:24c
@@ -42,10 +45,10 @@ Port                          Dir  Clock     Edge   Budget    Use
 ``ahb_hreadyout``             out  hclk      north  11 ns
 ``ahb_hresp``                 out  hclk      north  11 ns
 ``ahb_hrdata[31:0]``          out  hclk      north  11 ns
-``scan_en``                   in   shift     south  20 ns     scan shift enable
-``test_mode``                 in   shift     south  20 ns     scan test mode
-``scan_in[7:0]``              in   shift     south  20 ns     chain inputs
-``scan_out[7:0]``             out  shift     south  20 ns     chain outputs
+``scan_en``                   in             south  held      scan shift enable, 0 in functional mode
+``test_mode``                 in             south  held      scan test mode, 0 in functional mode
+``scan_in[7:0]``              in   clk_core  south  6.25 ns   chain inputs
+``scan_out[7:0]``             out  clk_core  south  6.25 ns   chain outputs
 ============================  ===  ========  =====  ========  =========================================
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. The RTL drives

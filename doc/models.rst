@@ -191,7 +191,7 @@ Bank pipeline:
 * A closed line that has not started when its half is reused is dropped (not
   sent). The specification then asked for it to be sent as zeros, which needs
   room for an unbounded number of closed lines (see Counterexamples, B3).
-  Interface (Image stream, Overrun) now sends such a line as its header and
+  Interface (Image stream) now sends such a line as its header and
   256 zero pixels, and drops it only when a further line closes into its half
   before it is sent, so two half records suffice. The model does not check
   the zero line that the design sends in that case.

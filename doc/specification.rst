@@ -56,8 +56,8 @@ The 64 products of a pixel are scheduled singly over ``LANES`` lanes (6 to 12,
 one package parameter), ceil(64/LANES) cycles a pixel, and results that fall
 in two cycles are merged before the shift. The schedule for each value is in
 Interface. ``LANES`` was set at the first synthesis to come nearest 38,000
-cells with scan, clock gates and every unit at full size, which gave 12 (RTL
-freeze).
+cells with scan, clock gates and every unit at full size, which gave 12
+(the runs folder's Cells by unit, LANES).
 
 Commit
 ~~~~~~
@@ -171,8 +171,8 @@ Units
 -----
 
 The top module only instantiates and connects the units. Their ports and
-the buses between them are in Units, and their cell counts in Cells by
-unit.
+the buses between them are in Units, and their cell counts in the runs
+folder's Cells by unit.
 
 =======================  =================  ========  ==========================================
 Instance                 Module             Clock     Work
@@ -292,7 +292,8 @@ clk_core reaches 8,508 register and latch clock pins and the 16 SRAM clock
 pins. Its farthest sink is about 3.1 mm from the pin, so its trunk is placed
 by the flow's own script, not by the tree builder, from
 ``sky130_fd_sc_hd__clkbuf_16`` buffers about one every 600 um, to keep
-insertion delay under 3.5 ns at the slow corner and skew within 0.6 ns.
+insertion delay under 3.5 ns and skew within 0.6 ns at every corner, which
+bind at the slow corner.
 hclk's trunk is placed the same way. The tree builder works only below the
 taps and behind hclk's gates.
 
@@ -336,7 +337,8 @@ flow's list of trunks decides the nets held to product rule 1 while routing
 and repaired for antennas as trunks. Trunk nets keep to met3 and met4
 (product rule 1). Like every clock net they keep the default width and
 spacing (0.30 um on met3 and met4), because with double spacing a turn on
-met4 cost the router more than one on met2. Before detailed routing each
+met4 cost the router more than one on met2 (Release 1.1 run record, Product
+rule 1). Before detailed routing each
 trunk pin gets a via stack from li1 to met3 over the pin, on tracks inside
 the cell, and while the router works thin met1 and met2 fences stand on the
 edges of every cell on a trunk net, so that a trunk rises to met3 inside the
@@ -455,12 +457,14 @@ crossing head: the balance gives it no delay cells and takes out those ahead
 of it, so it keeps its own arrival. In functional mode the paths from
 clk_core are false for hold and bounded for setup without the clock
 arrivals, so only the count copies' own hclk paths (scan hops and the read
-multiplexer) pay for it, in both modes. hclk's port skew at ss is 0.337 ns
-against its 0.6 ns limit in release 1.5, against 0.169 ns in release 1.4.
+multiplexer) pay for it, in both modes. hclk's port skew at ss, the largest distance of a port register from the
+mean, which the sign-off holds to 0.6 ns, is 0.337 ns in release 1.5 against
+0.169 ns in release 1.4.
 Over the whole tree hclk's late arrivals at ss run from 3.171 ns (the count
 copies) to 3.745 ns, a skew of 0.574 ns (Integration notes, Clocks). The
-specification sets hclk no insertion or skew limit of its own, and its
-latest sink lies beyond the 3.5 ns that clk_core is held to.
+specification sets hclk no limit of its own on insertion or on the whole
+tree's skew, and its latest sink lies beyond the 3.5 ns that clk_core is
+held to.
 The crossing heads are a list of one gate, and the hclk synchronizers'
 first stages, which also capture from clk_core in shift mode, are not on it
 and keep four hold buffers.
@@ -473,9 +477,10 @@ differ. Round by round, up to four rounds at the clock tree stage and again
 in each ECO round, the branches that come early get delay cells ahead of
 their heads and close on the target. The target is the latest branch as it
 would be without its delay cells. The balance adds the chain of up to three
-delay cells whose measured delays at ss (``clkdlybuf4s50_1`` 0.95 ns,
-``clkdlybuf4s25_1`` 0.63 ns, ``clkdlybuf4s18_1`` 0.50 ns and ``clkbuf_2``
-0.26 ns) come nearest to the lack, within a tolerance of 0.10 ns, and trims a
+delay cells whose delays at ss, measured on release 1.0's layout
+(``clkdlybuf4s50_1`` 0.95 ns, ``clkdlybuf4s25_1`` 0.63 ns,
+``clkdlybuf4s18_1`` 0.50 ns and ``clkbuf_2`` 0.26 ns, Release 1.1 run
+record, Clock tree margin), come nearest to the lack, within a tolerance of 0.10 ns, and trims a
 late branch by removing a cell or swapping it for a shorter one as far as
 that brings it nearer. A tolerance of 0.06 ns gave 0.357 ns of skew
 against 0.331 ns (Release 1.1 run record, Clock tree margin).
@@ -648,7 +653,8 @@ beside those of the clock trees, scan and hold repair above.
 
 * Every constant pin has a tie cell of its own beside it, and no buffer or
   inverter carries a constant. A constant that repair had buffered across the
-  die left an inverter input at 1.08 ns of slew, which repair never sees. The
+  die left an inverter input at 1.08 ns of slew, which repair never sees
+  (Second whole sign-off run). The
   place and ECO stages stop if a repeater has a constant input.
 * Every SRAM input driven from more than 20 um gets a
   ``sky130_fd_sc_hd__buf_2`` beside the pin, so that only a short stub of
@@ -660,7 +666,8 @@ beside those of the clock trees, scan and hold repair above.
   under dont_touch, since repair after the clock tree had left 27 SRAM inputs
   driven from over 40 um in trial t15 (Release 1.3 run record, Trials).
 * Timing repair after placement removes no buffers, since a removal at the
-  clock tree stage left an inverter as the only cell on ``ahb_haddr[6]``.
+  clock tree stage left an inverter as the only cell on ``ahb_haddr[6]``
+  (trial u1, Release 1.4 run record, Trials).
 
 RTL freeze
 ----------
@@ -701,7 +708,8 @@ the SRAMs and the ungated clk_core registers drawing most of the power
 (Release 1.3 run record, Analysis of release 1.2), so the SRAM port clocks
 and the register groups that load rarely got gates. The share of cycles in
 which each gate opens was measured on the RTL run of the workload before any
-gate was added.
+gate was added, in the analysis of release 1.2, except the SRAM port gates'
+shares, which the release 1.3 run measured.
 
 =================================  ==========  ================================  ========
 Gate                               Registers   Opens when                        Open

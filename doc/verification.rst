@@ -325,7 +325,8 @@ the netlist it shows the last flop of each chain, and the bench runs on both.
 The bench does not change TRACK.AVG_LOG2 or TRACK.PATTERN_LAST while the
 tracker or a scan is running, does not depend on the slot numbering after a
 lock loss, and does not close lines faster than the stream can send 1,025
-beats each. Scan shift and gate-level runs are outside this bench.
+beats each. Scan shift is outside this bench, and its netlist runs are those
+that the sign-off makes.
 
 The run changes and a commit's acceptance have no pin, so the two runs of
 release 1.2 take them from the gates: a shift of one cycle of both inside the

@@ -280,7 +280,10 @@ Before and after
 
 Both releases were judged by the same locked limits; release 1.4's figures
 are from its release run (Release 1.4 run record), its hold-buffer
-classes from the analysis above.
+classes from the analysis above. The functional-mode hold row was
+corrected later from the two release builds' sign-off reports: it had
+given release 1.4's shift-mode figures, and +0.344 ns at ss for release
+1.5, which no report of its release build gives.
 
 =====================================  ==========================  ==========================
 Figure                                 Release 1.4 (52c826a)       Release 1.5 (c5e5684)
@@ -299,7 +302,7 @@ needed at 0.043 ns, sign-off RC        312 in 278 chains           7 in 7 chains
 not needed at 0.043 ns                 2,866 in 2,148 chains       0
 needed at 0, sign-off RC               252 chains                  0
 on paths within 0.6 ns of 90 MHz       0                           0
-hold WNS func, ss / tt / ff            +0.425 / +0.158 / +0.076    +0.344 / +0.116 / +0.037
+hold WNS func, ss / tt / ff            +0.310 / +0.144 / +0.076    +0.308 / +0.116 / +0.037
 hold WNS shift, ss / tt / ff           +0.425 / +0.158 / +0.076    +0.296 / +0.116 / +0.037
   (the same at both grades)
 setup WNS / TNS at ss, 90 MHz          +0.205 / 0 ns               +0.229 / 0 ns
