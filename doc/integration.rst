@@ -98,7 +98,8 @@ The origin is the lower left corner of the die. The die is 3,181.36 x
 starting at (4.60, 5.44). The floorplan holds this die from release 1.3 on,
 so the pins stand where release 1.3 put them.
 
-The supplies are VDD (1.8 V) and VSS. Their pins are the block's met5 straps,
+The supplies are VDD (1.8 V) and VSS. Their pins, as the release build's
+abstract and DEF give them, are the block's met5 straps,
 which run east to west across the core (x = 4.60 to 3,176.76 um), 40 of VDD
 and 38 of VSS. Most are 1.6 um wide on a 54.4 um pitch for each net, VDD from
 y = 19.04 um and VSS from y = 46.24 um (centres). Straps 1.74 um wide lie
@@ -212,8 +213,8 @@ items of its report), which the session of Measurement sessions repeats to
 the digits shown. The mean at the port registers is the session's, over the
 sign-off's list of port registers.
 
-clk_core has 8,508 register and latch clock pins and 16 SRAM clock pins.
-The insertion and skew rows are those of the project's clock report in the
+clk_core has 8,508 register and latch clock pins and 16 SRAM clock pins
+(the project's clock report in the release run). The insertion and skew rows are those of the project's clock report in the
 release run (``make checks``), and the session of Measurement sessions gives
 the same figures at every corner.
 
@@ -270,12 +271,13 @@ clk_core is held to, and that its skew of late arrivals at ss is 26 ps
 under clk_core's 0.6 ns.
 
 The mean arrival over every register is the origin of the port budgets.
-The constraints name it as one register's clock pin, the register whose
-arrival lies nearest the mean at every corner (``-reference_pin``). This is
-``g_bank[1].u_bank.update8_inc[0]`` for clk_core, at 3.053, 1.722 and
-1.141 ns at ss, tt and ff (midway between early and late), and
-``u_ahb.coef_gen[26].word_q[16]`` for hclk, at 3.356, 1.844 and 1.203 ns
-(session of Measurement sessions). A parent that balances its own registers
+The constraints name it as one register's clock pin (``-reference_pin``),
+the register whose largest distance from the mean over the three corners is
+the least. This is ``g_bank[1].u_bank.update8_inc[0]`` for clk_core, at
+3.053, 1.722 and 1.141 ns at ss, tt and ff (midway between early and late),
+so the budgets count from within 15 ps of the mean, and
+``u_ahb.coef_gen[26].word_q[16]`` for hclk, at 3.356, 1.844 and 1.203 ns,
+within 2 ps (session of Measurement sessions). A parent that balances its own registers
 to the block's takes the mean arrivals above.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
@@ -387,8 +389,9 @@ Shift mode
 
 The block is tested by full scan on eight chains. Every flop is on one of
 them, and chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 3
-holds 1,322 flops and the other seven 1,321 each. The scan shift check of the
-release run shifted 200 bits through every chain intact. Every chain starts
+holds 1,322 flops and the other seven 1,321 each (the scan shift check of
+the release run, which shifted a 200-bit pattern through the whole length
+of every chain intact). Every chain starts
 and ends at a clk_core flop beside its scan pins. Chains 1 and 3 hold the
 hclk flops and pass from clk_core to hclk and back through a lockup latch
 each way, and no chain ends on a synchronizer's first stage.
@@ -399,8 +402,10 @@ Step                       test_mode    scan_en    Clocks and other inputs
 shift (load and unload)    1            1          both clock ports from the tester's one
                                                    25 MHz clock, 1,322 cycles for the longest
                                                    chain, both resets held released
-capture                    1            0          the same clock on both ports, functional
-                                                   inputs within their 20 ns shift budgets
+capture                    1            0          one pulse of the same clock on both
+                                                   ports, both resets held released,
+                                                   functional inputs within their 20 ns
+                                                   shift budgets
 functional operation       0            0          clk_core and hclk from their own sources
 =========================  ===========  =========  ==========================================
 
@@ -461,8 +466,9 @@ at 20 ns. Its activity comes from a run without cell delays, so glitch power
 is left out. Both power goals of the 80 MHz product (125 mW in all, 13.5 mW
 in the clock networks) are met. Each SRAM is counted at its typical view's
 power at the workload plus 6.0 mW that the limits add to each SRAM (7.55 mW
-a macro at 80 MHz), which is above the specification's 6 mW at full
-activity.
+a macro at 80 MHz). The partition's targets take 6 mW as an SRAM's power at
+full activity, so adding it to the view's own power makes the SRAM share and
+the IR drop bounds.
 
 The IR drop is static, at that power, with every met5 supply pin taken as an
 ideal feed (40 VDD and 38 VSS straps). The chip's own feed points and grid

@@ -390,7 +390,11 @@ take this slave's ``ahb_hreadyout`` as its ``ahb_hready``.
 Minimum lengths: ``core_rst_n`` low for at least 4 clk_core cycles and 4 hclk
 cycles; ``hresetn`` low for at least 4 hclk cycles and 4 clk_core cycles. These
 cover the two synchronizer stages of each reset and one handshake step of the
-other side, so that every handshake sees the reset.
+other side, so that every handshake sees the reset. Counted together from the
+fall, the two counts for ``hresetn`` hold at the specified clocks, where one
+hclk period holds at most two clk_core edges at either grade. At any other
+ratio the clk_core cycles must follow the hclk cycles (Protocol models,
+Decisions).
 
 Lane schedule
 -------------

@@ -131,7 +131,7 @@ held by their handshakes. Each reset is bounded to half a period of its own
 clock (``hresetn`` 10 ns), since it reaches the logic only through its
 synchronizer. Port budgets stay in nanoseconds, since the front end, host
 link and fabric keep their timing, so the west ports keep about 2.7 ns of
-the 90 MHz period (Integration notes, Timing at the boundary).
+the 90 MHz period after its 0.333 ns setup uncertainty (Integration notes, Timing at the boundary).
 
 The layout is built to the 90 MHz grade, and synthesis reads that grade's
 constraints, so it builds the adders, compares and products for 11.111 ns and
@@ -279,7 +279,9 @@ command, and the regular straps keep clear of them by the met5 spacing. Every
 macro supply stripe takes vias from its met5 strap.
 
 Static drop is at most 2% of the supply on each rail at the workload's power,
-with 6 mW added for each SRAM. The release 1.5 run read 0.042% at 80 MHz and
+with 6 mW for each SRAM, the partition's figure for an SRAM at full activity.
+The sign-off adds the 6 mW to each SRAM's own typical power, so the drop
+that it reads is a bound. The release 1.5 run read 0.042% at 80 MHz and
 0.048% at 90 MHz on the worst rail, with every met5 supply pin taken as a
 feed, so the grid's pitch is set by the reserved tracks and the macro stripes
 rather than by the drop. The chip's own feeds add to this figure
@@ -503,7 +505,7 @@ trials of releases 1.4 and 1.5, and in release 1.5 it is
 ``u_drain.word_gen[3].word_q[23]``, below a drain word gate. The launch and
 capture branches of the gated groups of one clock are not balanced against
 each other. Their short paths part at the clock root, 0.49 ns into the tree
-at ss, and needed no hold buffer on the routed wires once the ECO's balance
+at ss on release 1.4's build (Release 1.5 run record, Analysis), and needed no hold buffer on the routed wires once the ECO's balance
 had settled.
 
 =================  ===============  ===============  ===============
@@ -623,7 +625,8 @@ The trim counts a chain needed at the same margin, and holds the result to
 margin covers is 0 there. A removed chain's path can then keep a little less
 than the margin, because the estimate without the chain takes the driver's
 load and the reader's slew as they were with it (0.0457 ns estimated and
-0.0426 ns after the reroute on one path of trial t1, Design review, X1). An
+0.0426 ns after the reroute on one path of trial t1, whose final layout
+release 1.5 has byte for byte, Design review, X1). An
 ECO run on a trimmed layout would judge such ends at the margin on its own
 extraction again. The stage runs one pass, so a chain that becomes not
 needed only after another's reroute fails the stage rather than being taken
@@ -731,7 +734,7 @@ Gate                               Registers   Opens when                       
 =================================  ==========  ================================  ========
 
 The ACCEPTED counter keeps the free clock, because it adds in 83% of the
-cycles. A status counter's gate also opens while core reset is asserted, so
+workload's cycles on the same RTL run. A status counter's gate also opens while core reset is asserted, so
 that a two-state simulator, which starts the synchronized reset low without
 an edge, loads the reset value. The drain's 256-bit item word loads in only
 13.8% of the cycles too, but its registers span the die between the banks and
