@@ -381,8 +381,13 @@ Their clk_core figures equal the project's clock report at every corner
 (3.343 and 0.316 ns at ss), their hclk means and port-register distances
 equal the sign-off's clocks check, and each session's worst setup and hold
 equal the sign-off's at that corner and mode (setup +1.576, +0.229 and
-+12.233 ns at ss, hold +0.037 ns at ff). A later release must repeat these
-sessions on its own build.
++12.233 ns at ss, hold +0.037 ns at ff). A second pair of sessions, at ss
+and ff under the shift constraints, lifted the case on ``scan_en``
+(``unset_case_analysis``), gave the pin an input delay of 0 from clk_core
+and took the worst setup and hold from it with ``report_checks -from``.
+The hold slack at ss was -2.22 ns into clk_core flops and -1.44 ns into
+hclk flops, and the setup slack +28.00 ns, which give the window above. A
+later release must repeat these sessions on its own build.
 
 Shift mode
 ----------
@@ -436,10 +441,16 @@ constraints). The worst hold of the mode,
 ``u_ahb.coef_gen[1].word_q[6]`` to ``u_ahb.coef_gen[6].word_q[6]``.
 
 Because ``scan_en`` and ``test_mode`` are held by case analysis, their own
-delay to the flops is not timed, so where the tester changes ``scan_en``
-around the capture edge is not covered by the block's constraints. No
-capture cycle was simulated with both domains (Release 1.5 run record, What
-failed or went unchecked).
+delay to the flops is not timed by the block's constraints. Timed apart
+under the shift constraints, with the case on ``scan_en`` lifted and the pin
+given an input delay of 0 from the tester's clock, ``scan_en`` reaches the
+scan flops from 0.58 to 13.12 ns after its pin at ss (0.20 to 4.57 ns at ff).
+A change of ``scan_en`` must therefore reach the pin between 2.3 ns and
+28.0 ns after a rising edge of the tester's clock at the block, which holds
+at ss and ff in both trees (second pair of sessions in Measurement
+sessions). ``test_mode`` stays at 1 through shift and capture. No capture
+cycle was simulated with both domains (Release 1.5 run record, What failed
+or went unchecked).
 
 Power and IR drop
 -----------------
