@@ -54,7 +54,8 @@ SPEF is timed at ss and ff under the grade's functional constraints and under
 the shift constraints. The LEF and each Liberty view are linked in a parent
 netlist that instantiates the block, and each port arc of a view (setup and
 hold at inputs, clock to output at outputs) is compared with flat timing of
-the netlist and SPEF at that corner.
+the netlist and SPEF at that corner. The table gives the read-back of the
+release run at each grade.
 
 =========================================  ==================  ==============  ==============
 Read-back check                            Tolerance           80 MHz          90 MHz
@@ -205,7 +206,7 @@ arrivals. The port budgets count from the mean arrival, which is the mean
 over the clock's registers of the midpoint between early and late arrival,
 with SRAMs and clock gates left out, as the sign-off's clocks check takes
 it. The port registers are those on paths from or to the ports, 224 of
-clk_core and 2,052 of hclk. The sign-off holds the largest distance of a port
+clk_core and 2,052 of hclk (the sign-off's clocks check). The sign-off holds the largest distance of a port
 register from the mean to 0.5 ns on clk_core and to 0.6 ns on hclk. In both
 tables the mean over every register and that distance are the sign-off's
 clocks check of the 80 MHz run (``clock_arrival`` figures and ``port_skew``
@@ -237,9 +238,10 @@ The specification holds clk_core to 3.5 ns of insertion delay and 0.6 ns of
 skew at every corner. At ss the latest sink is
 ``u_drain.word_gen[3].word_q[23]`` and the earliest
 ``u_xtalk.lane_gen[4].lane_unit.product[23]``. The latest SRAM clock pin is
-``g_bank[6].u_bank.u_sram.u_macro/clk0`` at 3.262 ns.
+``g_bank[6].u_bank.u_sram.u_macro/clk0`` at 3.262 ns (the clock report).
 
-hclk has 2,063 register clock pins and 2 lockup latches. No project check
+hclk has 2,063 register clock pins and 2 lockup latches (session of
+Measurement sessions). No project check
 measures its whole tree, so the arrival and skew rows come from the session
 of Measurement sessions.
 
@@ -425,12 +427,17 @@ The capture cycles have no constraints of their own. The shift constraints
 hold ``scan_en`` at 1, but every flop's functional D input is still timed
 under them, as its scan input is, so they time every path that a capture
 cycle uses, within and between the two trees, at 40 ns with both clocks from
-one source. The functional constraints time the same D inputs at the
-functional periods within each clock. The shift constraints take 50 ps of hold
+one source. The case also holds every clock gate open, so the gates' enables
+are timed only by the functional constraints, at the functional periods
+within each clock. No gate enable is reached from the other clock (a
+session under the 80 MHz functional constraints found none among the 1,757
+endpoints from hclk into clk_core and the 266 the other way). The shift constraints take 50 ps of hold
 uncertainty, and the two trees share no cell, so the constraints' on-chip
 variation counts in full on both. The tester must therefore drive
 ``clk_core`` and ``hclk`` from its one clock with at most 50 ps of skew
-between the two pins at the block, in shift and in capture. With the 50 ps
+between the two pins at the block, in shift and in capture. The 50 ps is the
+whole hold uncertainty of the shift constraints, so any jitter between the
+two pins counts in it. With the 50 ps
 already taken, the worst hold between the domains under the shift
 constraints is +0.060 ns at ff, from ``u_config.commit_needed`` (clk_core)
 into the D input of the synchronizer ``u_ahb.u_needed_sync``'s first stage,
@@ -491,9 +498,11 @@ Estimates from the typical-only SRAM view
 
 The SRAM has a timing view at tt_025C_1v80 only. The sign-off times it at
 every corner from that view with twice the cells' derate (10%), so every path
-to or from an SRAM pin, the SRAM share of the power and the SRAM currents in
-the IR-drop analysis are estimates. The IR drop also rests on ideal feeds at
-the met5 pins, as stated above.
+to or from an SRAM pin at ss and ff is an estimate. The power is taken at
+tt, the view's own corner, and the 6 mW added to each SRAM makes the SRAM
+share of the power and the SRAM currents in the IR-drop analysis bounds
+rather than estimates. The IR drop also rests on ideal feeds at the met5
+pins, as stated above.
 
 Sign-off
 --------

@@ -131,7 +131,8 @@ held by their handshakes. Each reset is bounded to half a period of its own
 clock (``hresetn`` 10 ns), since it reaches the logic only through its
 synchronizer. Port budgets stay in nanoseconds, since the front end, host
 link and fabric keep their timing, so the west ports keep about 2.7 ns of
-the 90 MHz period after its 0.333 ns setup uncertainty (Integration notes, Timing at the boundary).
+the 90 MHz period after its 0.333 ns setup uncertainty (Integration notes,
+Timing at the boundary).
 
 The layout is built to the 90 MHz grade, and synthesis reads that grade's
 constraints, so it builds the adders, compares and products for 11.111 ns and
@@ -291,7 +292,8 @@ Clock trees
 -----------
 
 clk_core reaches 8,508 register and latch clock pins and the 16 SRAM clock
-pins. Its farthest sink is about 3.1 mm from the pin, so its trunk is placed
+pins (the clock report of the release 1.5 run). Its farthest sink is about
+3.1 mm from the pin by the floorplan's geometry, so its trunk is placed
 by the flow's own script, not by the tree builder, from
 ``sky130_fd_sc_hd__clkbuf_16`` buffers about one every 600 um, to keep
 insertion delay under 3.5 ns and skew within 0.6 ns at every corner, which
@@ -524,7 +526,7 @@ Scan
 ----
 
 Every flop is on one of eight scan chains, seven of 1,321 flops and one of
-1,322, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Each chain
+1,322 (the scan shift check of the release 1.5 run), from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Each chain
 starts and ends at the clk_core flops nearest the scan pins, 74 to 114 um
 from them in release 1.5. The other flops are cut by angle around the pins
 into balanced sectors and ordered in bands of 20 um radius, outward and back.

@@ -289,7 +289,8 @@ mutant check did not prove the mutant equivalent. The correction unit test
 fails on it. Survivor 94 is the lost reset of ``update8_valid`` below.
 
 
-On release 1.2's RTL, the sign-off mutant check with the twelve runs caught
+On release 1.2's RTL, the patched copy that its ECO stage builds, the
+sign-off mutant check with the twelve runs caught
 30 of the 30 drawn mutants and 19 of the 20 drawn in control logic, besides
 three proved equivalent, as the ten runs did on release 1.1's. No mutant of
 that draw falls in the new pattern entry logic of ``line_control``, so the
