@@ -389,7 +389,10 @@ and ff under the shift constraints, lifted the case on ``scan_en``
 and took the worst setup and hold from it with ``report_checks -from``.
 The hold slack at ss was -2.22 ns into clk_core flops and -1.44 ns into
 hclk flops, and the setup slack +28.00 ns, which give the window above. A
-later release must repeat these sessions on its own build.
+last session at ss under the 80 MHz functional constraints listed every
+endpoint from one clock into the other with ``find_timing_paths`` and found
+no clock gate's enable among them. A later release must repeat these
+sessions on its own build.
 
 Shift mode
 ----------
