@@ -283,7 +283,7 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - minor
      - Up to release 1.4 no group was clocked apart on purpose. The mean
        arrival of each grade and corner is stated in the integration notes
-       with the port slacks.
+       (Clocks), once for both grades, since they share the layout.
        Release 1.5 clocks hclk's count copies at their own arrival (W5),
        which moved hclk's mean about 0.03 ns earlier at ss, and the
        integration notes state it.

@@ -488,8 +488,9 @@ is left out. Both power goals of the 80 MHz product (125 mW in all, 13.5 mW
 in the clock networks) are met. Each SRAM is counted at its typical view's
 power at the workload plus 6.0 mW that the limits add to each SRAM (7.55 mW
 a macro at 80 MHz). The partition's targets take 6 mW as an SRAM's power at
-full activity, so adding it to the view's own power makes the SRAM share and
-the IR drop bounds.
+full activity, so adding it to the view's own power makes the SRAM share of
+the power and of the IR drop bounds. The figures as a whole are not bounds,
+since glitch power is left out and the feeds are ideal.
 
 The IR drop is static, at that power, with every met5 supply pin taken as an
 ideal feed (40 VDD and 38 VSS straps). The chip's own feed points and grid

@@ -281,8 +281,9 @@ macro supply stripe takes vias from its met5 strap.
 
 Static drop is at most 2% of the supply on each rail at the workload's power,
 with 6 mW for each SRAM, the partition's figure for an SRAM at full activity.
-The sign-off adds the 6 mW to each SRAM's own typical power, so the drop
-that it reads is a bound. The release 1.5 run read 0.042% at 80 MHz and
+The sign-off adds the 6 mW to each SRAM's own typical power, so the SRAMs'
+share of the drop that it reads is a bound. The drop as a whole is not,
+since the activity leaves out glitch power and the feeds are ideal. The release 1.5 run read 0.042% at 80 MHz and
 0.048% at 90 MHz on the worst rail, with every met5 supply pin taken as a
 feed, so the grid's pitch is set by the reserved tracks and the macro stripes
 rather than by the drop. The chip's own feeds add to this figure
@@ -665,8 +666,10 @@ beside those of the clock trees, scan and hold repair above.
   ``sky130_fd_sc_hd__buf_2`` beside the pin, so that only a short stub of
   met4 reaches the pin. The SRAM pins are on met4, and the sign-off's antenna
   check gives a met4 run that ends on one no credit for the driver's
-  diffusion, so about 14 um of met4 already breaks the side-area ratio at
-  the pin's 0.06 um2 of gate.
+  diffusion, so about 15 um of met4 already breaks the side-area ratio at
+  the pin's 0.06 um2 of gate. The kit's ratio without diffusion is 400, so
+  24 um2 of side area is the most, and a met4 wire's two sides, 0.8 um high
+  in the technology LEF, give 1.6 um2 a micron.
 * A gate that drives an SRAM input from within reach, and its net, are held
   under dont_touch, since repair after the clock tree had left 27 SRAM inputs
   driven from over 40 um in trial t15 (Release 1.3 run record, Trials).
