@@ -326,11 +326,13 @@ leaf         below a tap, by the tree builder (clusters of 40 sinks and
 Every sink belongs to the column whose centre is nearest, and every register
 is four trunk buffers below the pin. Taps of 800 um and leaf clusters of
 200 um gave an insertion of 3.322 ns in trial t10, against trial t9's
-3.353 ns with smaller ones (Release 1.3 run record, Trials). At ss the port
-and root take about 0.53 ns, a branch 0.65 to 0.73 ns, a hub 0.34 to
-0.58 ns, a tap 0.36 to 0.41 ns and a leaf 0.31 to 0.35 ns, and wire delay is under 0.07 ns in each stage (Release 1.1 run
-record, Clock tree margin). The delay is in the buffers driving the wires'
-capacitance, so the trunk wires keep the layers' default width.
+3.353 ns with smaller ones (Release 1.3 run record, Trials). On release
+1.0's layout the port and root took about 0.53 ns at ss, a branch 0.65 to
+0.73 ns, a hub 0.34 to 0.58 ns, a tap 0.36 to 0.41 ns and a leaf 0.31 to
+0.35 ns, and wire delay was under 0.07 ns in each stage (Release 1.1 run
+record, Clock tree margin). No run record since gives the stages one by
+one. The delay lies in the buffers driving the wires' capacitance, so the
+trunk wires keep the layers' default width.
 
 Trunks
 ~~~~~~
@@ -673,8 +675,10 @@ beside those of the clock trees, scan and hold repair above.
 * A gate that drives an SRAM input from within reach, and its net, are held
   under dont_touch, since repair after the clock tree had left 27 SRAM inputs
   driven from over 40 um in trial t15 (Release 1.3 run record, Trials).
-* Timing repair after placement removes no buffers, since a removal at the
-  clock tree stage left an inverter as the only cell on ``ahb_haddr[6]``
+* Setup and design-rule repair after placement removes no buffers, since a
+  removal at the clock tree stage left an inverter as the only cell on
+  ``ahb_haddr[6]``. Hold buffers are taken out only by the chain checks of
+  the ECO rounds and the trim stage (Hold repair)
   (trial u1, Release 1.4 run record, Trials).
 
 RTL freeze
