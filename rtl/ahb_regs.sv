@@ -124,6 +124,55 @@ module ahb_regs
 
   assign awake = wake[1];
 
+  // address phases while the slave wakes
+  // Another slave can drive ahb_hready high while this one is in reset or
+  // waking, so an address phase can complete then. It is sampled at its edge
+  // and held as pending two edges later, when the synchronized reset shows
+  // that hresetn was already high at that edge. ahb_hreadyout stays low until
+  // the slave, awake, takes it in place of the bus and answers it.
+  logic        bus_phase;
+  logic        early_phase;
+  logic        early_seen;
+  logic        early_pending;
+  logic        early_write;
+  logic [11:0] early_addr;
+  logic [2:0]  early_size;
+  logic        early_held;
+  logic        replay;
+
+  assign bus_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign early_held = early_phase || early_seen || early_pending;
+  assign replay = early_pending && awake;
+
+  always_ff @(posedge hclk) begin
+    early_phase <= bus_phase && !awake;
+    early_seen <= early_phase;
+    if (bus_phase && !awake && !early_pending) begin
+      early_write <= ahb_hwrite;
+      early_addr <= ahb_haddr;
+      early_size <= ahb_hsize;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      early_pending <= 1'b0;
+    end else if (early_pending) begin
+      early_pending <= !awake;
+    end else begin
+      early_pending <= early_seen;
+    end
+  end
+
+  // fields of the address phase, from the bus or from the held one
+  logic        phase_write;
+  logic [11:0] phase_addr;
+  logic [2:0]  phase_size;
+
+  assign phase_write = replay ? early_write : ahb_hwrite;
+  assign phase_addr = replay ? early_addr : ahb_haddr;
+  assign phase_size = replay ? early_size : ahb_hsize;
+
   // address decode
   logic is_id;
   logic is_param;
@@ -140,18 +189,18 @@ module ahb_regs
   logic is_config;
   logic is_mapped;
 
-  assign is_id = ahb_haddr[11:2] == REG_ID[11:2];
-  assign is_param = ahb_haddr[11:2] == REG_PARAM[11:2];
-  assign is_ctrl = ahb_haddr[11:2] == REG_CTRL[11:2];
-  assign is_status = ahb_haddr[11:2] == REG_STATUS[11:2];
-  assign is_commit = ahb_haddr[11:2] == REG_COMMIT[11:2];
-  assign is_snapshot = ahb_haddr[11:2] == REG_SNAPSHOT[11:2];
-  assign is_track = ahb_haddr[11:2] == REG_TRACK[11:2];
-  assign is_pattern = ahb_haddr[11:6] == REG_PATTERN[11:6];
-  assign is_skew = ahb_haddr[11:4] == REG_SKEW[11:4];
-  assign is_window = ahb_haddr[11:6] == REG_WINDOW[11:6];
-  assign is_coef = ahb_haddr[11:7] == REG_COEF[11:7];
-  assign is_count = ahb_haddr[11:5] == REG_COUNT[11:5];
+  assign is_id = phase_addr[11:2] == REG_ID[11:2];
+  assign is_param = phase_addr[11:2] == REG_PARAM[11:2];
+  assign is_ctrl = phase_addr[11:2] == REG_CTRL[11:2];
+  assign is_status = phase_addr[11:2] == REG_STATUS[11:2];
+  assign is_commit = phase_addr[11:2] == REG_COMMIT[11:2];
+  assign is_snapshot = phase_addr[11:2] == REG_SNAPSHOT[11:2];
+  assign is_track = phase_addr[11:2] == REG_TRACK[11:2];
+  assign is_pattern = phase_addr[11:6] == REG_PATTERN[11:6];
+  assign is_skew = phase_addr[11:4] == REG_SKEW[11:4];
+  assign is_window = phase_addr[11:6] == REG_WINDOW[11:6];
+  assign is_coef = phase_addr[11:7] == REG_COEF[11:7];
+  assign is_count = phase_addr[11:5] == REG_COUNT[11:5];
 
   assign is_config = is_track || is_pattern || is_skew || is_window || is_coef;
   assign is_mapped = is_id || is_param || is_ctrl || is_status || is_commit || is_snapshot
@@ -191,12 +240,12 @@ module ahb_regs
   logic format_error;
   logic refused;
 
-  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && awake;
-  assign format_error = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'b00 || !is_mapped;
+  assign address_phase = (bus_phase && awake && !early_held) || replay;
+  assign format_error = phase_size != 3'd2 || phase_addr[1:0] != 2'b00 || !is_mapped;
 
   always_comb begin
     refused = 1'b0;
-    if (ahb_hwrite) begin
+    if (phase_write) begin
       if (is_config && (commit_pending || commit_start)) begin
         refused = 1'b1;
       end
@@ -242,9 +291,9 @@ module ahb_regs
 
   always_ff @(posedge hclk) begin
     if (address_phase) begin
-      data_write <= ahb_hwrite;
+      data_write <= phase_write;
       for (int index = 0; index < 32; index++) begin
-        word_select[index] <= ahb_haddr[6:2] == 5'(index);
+        word_select[index] <= phase_addr[6:2] == 5'(index);
       end
       select_id <= is_id;
       select_param <= is_param;
@@ -263,7 +312,7 @@ module ahb_regs
 
   assign write_ok = data_ok && data_write;
 
-  assign ahb_hreadyout = awake && !error_first;
+  assign ahb_hreadyout = awake && !early_held && !error_first;
   assign ahb_hresp = error_first || error_second;
 
   // commit request

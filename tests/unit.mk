@@ -21,6 +21,7 @@ unit:
 	done; \
 	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory status-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory core-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -111,3 +112,23 @@ status-unit-test-bad:
 	  { grep '^FAIL' $(STATUS_UNIT_BUILD)/bad/run.log | head -5; grep '^STATUS UNIT' $(STATUS_UNIT_BUILD)/bad/run.log; } || true; \
 	  echo "exit $$status"; \
 	  test $$status -ne 0 && grep -q '^STATUS UNIT FAIL' $(STATUS_UNIT_BUILD)/bad/run.log
+
+# the whole block at the minimum line spacing under img_ready stalls, and the
+# first AHB transfer after hresetn; CORE_UNIT_RTL_DIR runs it on another copy of rtl/
+CORE_UNIT_BUILD := $(UNIT_BUILD)/core
+CORE_UNIT_RTL_DIR ?= rtl
+CORE_UNIT_FILES = printf '%s\n' $(GATE_DEFINES) $(GATE_MODELS) $(patsubst rtl/%,$(CORE_UNIT_RTL_DIR)/%,$(RTL_FILES)) \
+  tests/core_unit_tb.sv > $(1)
+
+.PHONY: core-unit-test
+
+core-unit-test:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(CORE_UNIT_BUILD)
+	@$(call CORE_UNIT_FILES,$(CORE_UNIT_BUILD)/files.f)
+	@status=0; $(call SIM_FOUR_STATE,$(CORE_UNIT_BUILD)/files.f,core_unit_tb,1) > $(CORE_UNIT_BUILD)/run.log 2>&1 || status=$$?; \
+	  grep '^case \|^[0-9]* passed,' $(CORE_UNIT_BUILD)/run.log || true; \
+	  if test $$status -ne 0 || ! grep -q '^[0-9]* passed, 0 failed$$' $(CORE_UNIT_BUILD)/run.log; then \
+	    grep '^FAIL\|^ERROR\|^FATAL\|error:' $(CORE_UNIT_BUILD)/run.log | head -40 || true; \
+	    echo "core unit: FAIL (exit $$status), see $(CORE_UNIT_BUILD)/run.log"; exit 1; \
+	  fi
