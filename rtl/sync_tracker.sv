@@ -42,6 +42,7 @@ module sync_tracker
   logic        block_started;
   logic        tracking;
   logic [1:0]  slot;
+  logic [2:0]  block_log2;
   logic [13:0] period;
   logic [15:0] period_x3;
   logic [16:0] period_x5;
@@ -81,13 +82,13 @@ module sync_tracker
   logic        block_full;
 
   assign span = sync_time_pin[21:0] - block_base[21:0];
-  assign average = span >> avg_log2;
+  assign average = span >> block_log2;
   assign period_new = (average[21:14] != '0) ? 14'h3fff : average[13:0];
   assign period_new_x3 = {2'b00, period_new} + {1'b0, period_new, 1'b0};
   assign period_new_x5 = {3'b000, period_new} + {1'b0, period_new, 2'b00};
   assign period_new_x7 = {period_new, 3'b000} - {3'b000, period_new};
   assign count_increment = block_count + 8'd1;
-  assign block_full = count_increment >= (8'd1 << avg_log2);
+  assign block_full = count_increment >= (8'd1 << block_log2);
 
   // next state
   logic        tracking_next;
@@ -98,6 +99,7 @@ module sync_tracker
   logic        renew;
   logic [1:0]  missed_next;
   logic        lost_next;
+  logic        block_begin;
 
   always_comb begin
     tracking_next = tracking;
@@ -108,6 +110,7 @@ module sync_tracker
     renew = 1'b0;
     missed_next = 2'd0;
     lost_next = 1'b0;
+    block_begin = 1'b0;
 
     if (sync_valid_pin) begin
       if (!block_started) begin
@@ -115,6 +118,7 @@ module sync_tracker
         slot_next = 2'd0;
         count_next = '0;
         base_next = sync_time_pin;
+        block_begin = 1'b1;
       end else if (!tracking) begin
         if (interval_short) begin
           slot_next = slot + 2'd1;
@@ -130,6 +134,7 @@ module sync_tracker
           slot_next = 2'd0;
           count_next = '0;
           base_next = sync_time_pin;
+          block_begin = 1'b1;
         end
       end else if (below_half || !below_three) begin
         tracking_next = 1'b0;
@@ -196,6 +201,7 @@ module sync_tracker
       block_started <= 1'b0;
       slot <= '0;
       block_count <= '0;
+      block_log2 <= 3'd4;
       sync_missed <= '0;
       lock_lost <= 1'b0;
     end else begin
@@ -203,6 +209,9 @@ module sync_tracker
       block_started <= started_next;
       slot <= slot_next;
       block_count <= count_next;
+      if (sync_valid_pin && (block_begin || renew)) begin
+        block_log2 <= avg_log2;
+      end
       sync_missed <= missed_next;
       lock_lost <= lost_next;
     end
@@ -245,13 +254,22 @@ module sync_tracker
   end
 
   // capture of each slot, seen in cycle 2
+  // The sync that loses lock is no capture. A capture that starts a block
+  // while unlocked begins the sequence again, so that no prediction counts
+  // cycles from before the block.
   logic [3:0] slot_seen;
+  logic       seen_begin;
+  logic       seen_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_seen <= '0;
+      seen_begin <= 1'b0;
+      seen_lost <= 1'b0;
     end else begin
-      slot_seen <= sync_valid_pin ? (4'b0001 << slot_next) : 4'b0000;
+      slot_seen <= (sync_valid_pin && !lost_next) ? (4'b0001 << slot_next) : 4'b0000;
+      seen_begin <= sync_valid_pin && block_begin;
+      seen_lost <= lost_next;
     end
   end
 
@@ -263,14 +281,18 @@ module sync_tracker
   logic [7:0] zero_stamp;
   logic [7:0] sequence_cycles;
   logic       zero_seen;
+  logic       zero_old;
   logic       sequence_known;
   logic [3:0][7:0] fire_at;
   logic [3:0] armed;
   logic [7:0] span_cycles;
   logic [7:0] fire_stamp;
+  logic       span_valid;
   logic       arm;
+  logic       fire_now;
   logic [3:0] fire;
   logic [3:0] fired;
+  logic [3:0] expire;
   logic [3:0] miss_seen;
   logic [3:0] missed_now;
   logic [3:0] miss_known;
@@ -279,12 +301,21 @@ module sync_tracker
   logic [3:0] refire;
   logic [3:0][7:0] next_at;
   logic       rearm;
+  logic       restart;
 
+  assign restart = seen_lost || seen_begin;
   assign span_cycles = slot_seen[0] ? (stamp - zero_stamp) : sequence_cycles;
   assign fire_stamp = stamp + span_cycles - 8'd3;
 
-  // a sequence under four cycles cannot be predicted in time
-  assign arm = (slot_seen[0] ? zero_seen : sequence_known) && (span_cycles[7:2] != '0);
+  // zero_old marks a sequence too long for the stamps, which then predicts
+  // nothing. It is set at 253 cycles, because a stand-in for a missed slot 0
+  // can place the capture up to three cycles ahead of the stamp.
+  assign span_valid = slot_seen[0] ? (zero_seen && !zero_old && !seen_begin) : sequence_known;
+
+  // a sequence under three cycles cannot be predicted in time, and one of
+  // exactly three fires in the cycle in which its capture is seen
+  assign arm = span_valid && (span_cycles >= 8'd3);
+  assign fire_now = arm && (span_cycles == 8'd3);
 
   // missed syncs
   // A sync that a later capture shows missed counts as captured in its
@@ -293,7 +324,8 @@ module sync_tracker
   // in every cycle the stand-in's next prediction is due in that cycle.
   // Usually the missed prediction has fired already, and the stand-in then
   // moves it on by one sequence; a miss seen before its prediction fires
-  // waits for it.
+  // waits for it. A fired prediction whose next one has passed can no longer
+  // stand in, so it expires.
   always_comb begin
     missed_now = '0;
     if (missed_next != 2'd0) begin
@@ -306,13 +338,15 @@ module sync_tracker
 
   assign miss_known = (missed_now | miss_seen) & ~slot_seen;
   assign late = miss_known & fired;
-  assign rearm = sequence_known && (sequence_cycles[7:2] != '0);
+  assign rearm = sequence_known && (sequence_cycles >= 8'd3);
 
   // a capture of slot k that is already seen replaces the older prediction
   for (genvar k = 0; k < 4; k++) begin : g_fire
     assign next_at[k] = fire_at[k] + sequence_cycles;
-    assign fire[k] = !slot_seen[k] && ((armed[k] && (stamp == fire_at[k])) ||
-                                       (late[k] && rearm && (stamp == next_at[k])));
+    assign fire[k] = slot_seen[k] ? fire_now :
+                     ((armed[k] && (stamp == fire_at[k])) ||
+                      (late[k] && rearm && (stamp == next_at[k])));
+    assign expire[k] = fired[k] && !late[k] && (stamp == next_at[k]);
   end
 
   assign stand_in = late | (miss_known & fire);
@@ -322,17 +356,28 @@ module sync_tracker
     if (!rst_n) begin
       stamp <= '0;
       zero_seen <= 1'b0;
+      zero_old <= 1'b0;
       sequence_known <= 1'b0;
       armed <= '0;
     end else begin
       stamp <= stamp + 8'd1;
-      if (slot_seen[0]) begin
+      if (seen_lost) begin
+        zero_seen <= 1'b0;
+        sequence_known <= 1'b0;
+      end else if (slot_seen[0]) begin
         zero_seen <= 1'b1;
-        sequence_known <= zero_seen;
+        sequence_known <= span_valid;
+      end
+      if (slot_seen[0]) begin
+        zero_old <= 1'b0;
+      end else if (stamp - zero_stamp == 8'd252) begin
+        zero_old <= 1'b1;
       end
       for (int k = 0; k < 4; k++) begin
         if (slot_seen[k]) begin
-          armed[k] <= arm;
+          armed[k] <= arm && !fire_now;
+        end else if (restart) begin
+          armed[k] <= 1'b0;
         end else if (stand_in[k]) begin
           armed[k] <= rearm && !refire[k];
         end else if (fire[k]) begin
@@ -346,11 +391,11 @@ module sync_tracker
     if (!rst_n) begin
       fired <= '0;
       miss_seen <= '0;
-    end else if (!tracking) begin
+    end else if (!tracking || restart) begin
       fired <= '0;
       miss_seen <= '0;
     end else begin
-      fired <= (((fired | fire) & ~stand_in) | refire) & ~slot_seen;
+      fired <= ((((fired | fire) & ~stand_in) | refire) & ~expire & ~slot_seen) | (slot_seen & fire);
       miss_seen <= (miss_seen | missed_now) & ~stand_in & ~slot_seen;
     end
   end

@@ -22,6 +22,7 @@ unit:
 	if $(MAKE) --no-print-directory sram-gate-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory status-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(MAKE) --no-print-directory core-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory tracker-unit-test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -132,3 +133,22 @@ core-unit-test:
 	    grep '^FAIL\|^ERROR\|^FATAL\|error:' $(CORE_UNIT_BUILD)/run.log | head -40 || true; \
 	    echo "core unit: FAIL (exit $$status), see $(CORE_UNIT_BUILD)/run.log"; exit 1; \
 	  fi
+
+# sync tracker against the bench's own trigger model, in four states;
+# TRACKER_UNIT_RTL_DIR runs it on another copy of rtl/
+TRACKER_UNIT_BUILD := $(UNIT_BUILD)/tracker
+TRACKER_UNIT_RTL_DIR ?= rtl
+
+.PHONY: tracker-unit-test
+
+tracker-unit-test:
+	@test -n '$(value SIM_FOUR_STATE)' || { echo "SIM_FOUR_STATE is not defined in tools/tools.mk"; exit 1; }
+	@mkdir -p $(TRACKER_UNIT_BUILD)
+	@printf '%s\n' $(TRACKER_UNIT_RTL_DIR)/mallet_pie_pkg.sv $(TRACKER_UNIT_RTL_DIR)/sync_tracker.sv \
+	  tests/tracker_unit_tb.sv > $(TRACKER_UNIT_BUILD)/files.f
+	@status=0; $(call SIM_FOUR_STATE,$(TRACKER_UNIT_BUILD)/files.f,tracker_unit_tb,1) > $(TRACKER_UNIT_BUILD)/run.log 2>&1 || status=$$?; \
+	  if test $$status -ne 0 || ! grep -q '^[0-9]* passed, 0 failed$$' $(TRACKER_UNIT_BUILD)/run.log; then \
+	    grep '^FAIL\|^  \|error\|FATAL\|^[0-9]* passed,' $(TRACKER_UNIT_BUILD)/run.log | head -60 || true; \
+	    echo "tracker unit: FAIL (exit $$status), see $(TRACKER_UNIT_BUILD)/run.log"; exit 1; \
+	  fi; \
+	  echo "tracker unit: $$(grep '^[0-9]* passed,' $(TRACKER_UNIT_BUILD)/run.log)"
