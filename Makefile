@@ -112,6 +112,7 @@ HOLD_OUT ?= $(BUILD)/checks/hold_buffers
 HOLD_TIMING = HOLD_ODB=$(5) HOLD_REPORT=$(7)/classes.txt \
   HOLD_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)" HOLD_SPEF=$(6)/$(1).spef \
   HOLD_SDC="$(2)" HOLD_DELAY=$(3) HOLD_CHAINS=$(7)/$(4).tsv HOLD_ENDS=$(8) HOLD_ENDS_TABLE=$(7)/$(4).ends.tsv \
+  HOLD_MISSES=$(7)/$(4).misses.tsv \
   openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl > $(7)/$(4).log 2>&1 \
   || { tail -5 $(7)/$(4).log; exit 1; }
 # the six tables of a layout, side by side: $(call HOLD_TABLES,ODB,SPEF_DIR,OUT,ENDS)

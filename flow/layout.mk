@@ -159,11 +159,12 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/clock_balan
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRUNK_GUIDES=$(BUILD)/cts/trunk.guide CLOCK_HEADS=$(BUILD)/cts/clock_heads.txt $(PNR) -no_init -threads $(THREADS) -log $(@D)/eco.log -exit flow/eco.tcl
 
 # hold buffers judged on sign-off's parasitics
-# The router's extraction reads hold up to 0.042 ns apart from the open
-# extractor that sign-off runs, so the ECO keeps some chains that sign-off's
-# parasitics do not need. Every chain is timed again on the open
-# extractor's parasitics of the ECO's layout, those that keep the margin
-# without their buffer are taken out, and the result is timed again.
+# The router's extraction reads hold apart from the open extractor that
+# sign-off runs, so the ECO keeps some chains that sign-off's parasitics do
+# not need, and can leave a reader that they show under 0. Every chain is
+# timed again on the open extractor's parasitics of the ECO's layout, those
+# that keep the margin without their buffer are taken out, each reader under
+# 0 gets a delay cell, and the result is timed again.
 KIT_CUTS := $(PDK_ROOT)/sky130A/libs.tech/combined/rescap/res_typical__cap_typical.spice
 # $(call OPEN_EXTRACT_CORNER,DEF,OUT,CORNER,RULES,ODB)
 OPEN_EXTRACT_CORNER = EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" EXTRACT_DEF=$(1) EXTRACT_CUTS=$(KIT_CUTS) \
@@ -175,6 +176,9 @@ OPEN_EXTRACT = $(call OPEN_EXTRACT_CORNER,$(1),$(2),ff_n40C_1v95,$(RCX_RULES_MIN
   $(call OPEN_EXTRACT_CORNER,$(1),$(2),ss_100C_1v60,$(RCX_RULES_MAX),) & \
   status=0; for job in 1 2; do wait -n || status=1; done; test $$status -eq 0
 TRIM_TABLES := ff_func80 ff_func90 ff_shift ss_func80 ss_shift ss_func90_setup
+TRIM_HOLD_TABLES := ff_func80 ff_func90 ff_shift ss_func80 ss_shift
+# delay cell for a reader that misses hold on sign-off's parasitics
+export TRIM_HOLD_CELL := sky130_fd_sc_hd__dlygate4sd1_1
 
 $(BUILD)/trim/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/trim.tcl flow/open_extract.tcl flow/report.tcl flow/rules.tcl \
   flow/constants.tcl flow/macro_pins.tcl flow/hold_chains.tcl scripts/hold_buffers.tcl scripts/units.tcl scripts/hold_summary.py \
@@ -185,7 +189,10 @@ $(BUILD)/trim/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/trim.tcl flow/open_extrac
 	$(call HOLD_TABLES,$(@D)/eco/$(TOP).odb,$(@D)/eco,$(@D)/eco,)
 	$(call HOLD_SUMMARY,$(@D)/eco) --not-needed $(@D)/eco/not_needed.txt > $(@D)/eco/summary.txt
 	head -3 $(@D)/eco/summary.txt
+	cut -f1 $(foreach table,$(TRIM_HOLD_TABLES),$(@D)/eco/$(table).misses.tsv) | sort -u > $(@D)/eco/misses.txt
+	echo "hold misses on sign-off's parasitics: $$(wc -l < $(@D)/eco/misses.txt) endpoints"
 	RESULTS_DIR=$(@D) INPUT_DB=$< TRIM_HEADS=$(@D)/eco/not_needed.txt TRIM_ENDS=$(@D)/removed_ends.txt \
+	  TRIM_MISSES=$(@D)/eco/misses.txt \
 	  $(PNR) -no_init -threads $(THREADS) -log $(@D)/trim.log -exit flow/trim.tcl
 	$(call OPEN_EXTRACT,$(@D)/$(TOP).def,$(@D)/trimmed)
 	$(call HOLD_TABLES,$(@D)/trimmed/$(TOP).odb,$(@D)/trimmed,$(@D)/trimmed,$(@D)/removed_ends.txt)

@@ -53,8 +53,12 @@ if {[dict size $wanted] > 0} {
   error "[dict size $wanted] chain heads are not the head of a hold-buffer chain: [lrange [dict keys $wanted] 0 9]"
 }
 
-# removal and reroute
-# The drivers' nets are routed again with every clock trunk held.
+set misses [read_names $::env(TRIM_MISSES)]
+if {[llength $removed] > 0 || [llength $misses] > 0} {
+  global_route -start_incremental
+}
+
+# removal
 set nets {}
 if {[llength $removed] > 0} {
   remove_buffers [get_cells $removed]
@@ -66,6 +70,47 @@ if {[llength $removed] > 0} {
     set inst [$block findInst [file dirname $driver]]
     lappend nets [[[$inst findITerm [file tail $driver]] getNet] getName]
   }
+}
+
+# delay cells for the readers that miss hold on sign-off's parasitics
+# Each goes before its reader, and only the new cells are legalized.
+set inserted {}
+if {[llength $misses] > 0} {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+  foreach pin $misses {
+    set pin [string map {\\ {}} $pin]
+    set inst [$block findInst [file dirname $pin]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$term eq "NULL" || ![$term isInputSignal]} {
+      error "hold miss $pin is no input pin of the layout"
+    }
+    lappend nets [[$term getNet] getName]
+    set buffer [insert_buffer -buffer_cell $::env(TRIM_HOLD_CELL) -load_pins [pin_or_port $pin] \
+      -buffer_name hold_trim -net_name hold_trim]
+    lappend inserted [get_full_name $buffer]
+    lappend nets [[$term getNet] getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name placement} $status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $placement
+    }
+  }
+  check_placement -verbose
+}
+
+# reroute
+# The changed nets are routed again with every clock trunk held.
+if {[llength $nets] > 0} {
   set nets [lsort -unique $nets]
   # every reader of a rerouted net is timed again, the chains' own and the
   # driver's other loads
@@ -77,7 +122,6 @@ if {[llength $removed] > 0} {
     }
   }
 
-  global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -101,8 +145,8 @@ foreach end [lsort -unique $ends] {
   puts $channel $end
 }
 close $channel
-puts [format "trim: %d chains named, %d taken out (%d buffers), %d kept for a port; %d nets routed again, %d reader pins on them" \
-  [llength $heads] [llength $drivers] [llength $removed] $kept_ports [llength $nets] [llength [lsort -unique $ends]]]
+puts [format "trim: %d chains named, %d taken out (%d buffers), %d kept for a port; %d delay cells for hold misses; %d nets routed again, %d reader pins on them" \
+  [llength $heads] [llength $drivers] [llength $removed] $kept_ports [llength $inserted] [llength $nets] [llength [lsort -unique $ends]]]
 
 set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antenna.rpt]
 if {$antennas != 0} {

@@ -224,3 +224,15 @@ if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
   close $channel
   puts "pins timed: [llength $pins]"
 }
+
+# endpoints that miss hold on these parasitics, for the trim's delay cells
+if {[info exists ::env(HOLD_MISSES)] && $::env(HOLD_MISSES) ne "" && $delay eq "min"} {
+  set channel [open $::env(HOLD_MISSES) w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+    puts $channel "[get_full_name [$path pin]]\t[format %.4f [expr {[$path slack] * 1e9}]]"
+    incr count
+  }
+  close $channel
+  puts "endpoints under 0 ns of hold: $count"
+}
