@@ -321,6 +321,15 @@ the registers by a maximum delay that ignores the clock arrivals, and has no
 hold check. ``test_mode`` and ``scan_en`` are held by case analysis, so
 they are not timed.
 
+The slave needs no interconnect of its own after ``hresetn``. Its
+``ahb_hreadyout`` is low from two hclk edges after ``hresetn`` falls to four
+edges after it rises. A transfer whose address phase completes at one of the
+first four edges after the rise, with ``ahb_hready`` high from a default or
+other slave, is held and answered in its data phase after three or four wait
+states, OKAY or ERROR as any other (Interface, Resets). An address phase from
+the fifth edge on is taken as usual. Address phases while ``hresetn`` is low
+are not taken.
+
 The worst port slacks of release 1.5 come from the OpenSTA sessions of
 Measurement sessions, with setup at ss and hold at ff. Hold is the same at
 both grades and in both modes. Each figure is the least slack over every path

@@ -57,9 +57,10 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. The RTL drives
 Timestamps
 ----------
 
-Timestamps are in units of the front end's time base and wrap at 2^24. The
-period *P* of the laser sync is at most 16,383 units, so that a phase in
-[0, 4P) fits 16 bits. ``fe_sync_valid`` and each ``fe_photon_valid[c]`` can be
+Timestamps count picoseconds of the front end's time base (one unit is 1 ps)
+and wrap at 2^24. The period *P* of the laser sync is at most 16,383 units, so
+that a phase in [0, 4P) fits 16 bits, and the longest four-pulse sequence
+(65.532 ns) lasts at most six clk_core cycles at either grade. ``fe_sync_valid`` and each ``fe_photon_valid[c]`` can be
 high in every cycle. A sync or photon is *captured* in the cycle in which its
 valid is high.
 
@@ -74,12 +75,15 @@ average periods in its interval from the previous sync, rounded: *n* = 1 below
 modulo 4.
 
 The average period is measured over blocks of 2^k consecutive intervals with
-*n* = 1, where k is ``TRACK.AVG_LOG2``: *P* is the block's sum shifted right by
-k, and is replaced when each block ends. An unlocked tracker starts a block at
-its next sync, sets the slot of that sync to 0, accepts every interval below
-16,384 units as *n* = 1 into the block, and locks when the block ends, with *P*
-from it. A locked tracker ignores an interval with *n* above 1 for the average
-(the block goes on).
+*n* = 1, where k is ``TRACK.AVG_LOG2`` as it stands at the sync that starts the
+block, so that a change of AVG_LOG2 applies from the next block. *P* is the
+block's sum shifted right by its k, and is replaced when each block ends. A
+locked tracker ignores an interval with *n* above 1 for the average (the block
+goes on). The sync that loses lock takes no slot and starts no block. An
+unlocked tracker starts a block at its next sync, as slot 0, accepts every
+interval below 16,384 units as *n* = 1 into the block, restarts the block at a
+sync whose interval is 16,384 units or more, again as slot 0, and locks when
+the block ends, with *P* from it.
 
 Triggers and gates
 ------------------
@@ -89,13 +93,34 @@ Triggers and gates
 tracker was locked and the line entry enabled laser *k*. The prediction is the
 capture cycle of the last sync of slot *k* plus the number of cycles between
 the last two captures of slot 0 syncs as they stand when that sync is
-captured, so that a slot 0 sync counts its own capture. A missed sync counts
-as captured in the cycle in which it was predicted, and its prediction of the
-next sync of its slot uses that number as it stands in that cycle. A capture
-of slot *k* in cycle *t* replaces the slot's prediction from cycle *t* + 3 on,
-because the tracker sees it two cycles late: a trigger that the earlier
-prediction places in cycle *t* + 1 or *t* + 2 still pulses. This happens only
-when the sync interval shortens abruptly. ``fe_det_gate[c]`` is gate bit *c* of the line
+captured, so that a slot 0 sync counts its own capture. Only captures since
+the tracker last started a block while unlocked count, so after a lock the
+first trigger of each slot comes from its first capture after the block's
+second slot 0 capture. A sequence (the cycles between those two slot 0
+captures) under three cycles or of 253 cycles or more predicts nothing. A
+missed sync counts as captured in the cycle in which it was predicted, and its
+prediction of the next sync of its slot uses that number as it stands in that
+cycle. A capture of slot *k* in cycle *t* replaces the slot's prediction from
+cycle *t* + 3 on, because the tracker sees it two cycles late: a trigger that
+the earlier prediction places in cycle *t* + 1 or *t* + 2 still pulses. This
+happens only when the sync interval shortens abruptly.
+
+The tracker sees a missed sync in the cycle after the capture of the sync that
+shows it (the revealing sync). For a missed sync predicted for cycle *p*, a
+sequence of *S* cycles and a revealing sync captured in cycle *r*, the
+triggers of the missed sync's slot follow these cases until the slot is
+captured again:
+
+=======================================  ====================================================
+Case                                     Triggers of the missed sync's slot
+=======================================  ====================================================
+*r* at most *p* - 2                      pulse in *p*, and in *p* + *S* from the stand-in
+*r* from *p* - 1 to *p* + *S* - 2        pulse in *p* + *S* from the stand-in
+*r* at *p* + *S* - 1 or later            none; the stand-in's prediction has passed
+*p* before the tracker locked            none
+=======================================  ====================================================
+
+``fe_det_gate[c]`` is gate bit *c* of the line
 entry in each cycle that follows a cycle in which acquisition ran, and 0
 otherwise. Acquisition runs in a cycle when the core's run state is 1 in it,
 which is also what decides whether a line marker captured in that cycle is
@@ -150,7 +175,8 @@ delay. Its phase is
 
   phase = slot x P + d - SKEW[c]
 
-where *slot* is the last sync's slot. If the phase is negative, 4P is added; if
+where *slot* is the last sync's slot and *P* the period in effect after it, so
+that the sync that ends a block gives its photons the new *P*. If the phase is negative, 4P is added; if
 it is 4P or more, 4P is subtracted; this is done once. A phase that is still
 outside [0, 4P) matches no window. ``SKEW[c]`` is signed and must lie within
 [-2P, 2P]; a delay within [-P, 2P) then always reduces into range.
@@ -186,8 +212,10 @@ Each new line takes the other SRAM half from the line before it. Starting
 acquisition (``CTRL.RUN`` to 1) opens no line: photons before the next
 ``beam_line`` are ``OUTSIDE_LINE``. Stopping acquisition closes the open line.
 The first line after acquisition starts is line 0; each line marker adds 1
-(16 bits, wrapping). The pattern index is 0 for line 0 and advances at each
-later line marker, wrapping after ``TRACK.PATTERN_LAST``. Triggers and gates
+(16 bits, wrapping). The pattern index is 0 for line 0 and advances by 1 at
+each later line marker. A line marker that finds the index at or above the new
+line's ``TRACK.PATTERN_LAST`` sets it to 0 instead, also where a commit has
+lowered PATTERN_LAST below the index. Triggers and gates
 use the entry of the open or last line (see Triggers and gates).
 
 Each line records how many pixels it initialized (1 to 256). The line is drained
@@ -215,7 +243,10 @@ A line is sent as one header beat and 256 pixels of four beats, 1,025 beats in
 all. ``img_last`` marks the line's last beat. The stream follows valid/ready:
 a beat moves in a cycle with ``img_valid`` and ``img_ready`` both high, and
 ``img_valid`` and ``img_data`` hold until it does. Lines are sent in the order
-in which they closed.
+in which they closed. When no line is ahead of it, a line's header beat is on
+the stream, with ``img_valid`` high, from cycle *m* + 22, where *m* is the
+capture cycle of its closing marker, or the first stopped cycle for a line
+closed by stopping acquisition.
 
 Header beat:
 
@@ -226,7 +257,7 @@ Bits       Field       Meaning
 19:16      PATTERN     pattern index of the line
 23:20                  0
 24         SHORT       fewer than 256 pixels were initialized
-25         OVERRUN     an earlier line lost pixels since the last header
+25         OVERRUN     a line lost pixels since the header before
 26         STOPPED     the line was closed by stopping acquisition
 31:27                  0
 40:32      PIXELS      pixels initialized, 1 to 256
@@ -236,22 +267,31 @@ Bits       Field       Meaning
 Pixel beat *c* (0 to 3) holds channel *c*: R[c][s] in bits 16s+15:16s.
 
 The drain sends one pixel every ``ceil(64/LANES)`` cycles or faster while
-``img_ready`` is high. An output FIFO absorbs short stalls. Each header takes
-one more cycle of the correction, so a line needs 256 x ceil(64/LANES) + 1
-cycles there. At the minimum dwell, line markers must therefore be at least
-one cycle further apart than 256 dwells (any beam turnaround gives this);
-lines that follow closer fall behind and end in an overrun.
+``img_ready`` is high. Each header takes one more cycle of the correction, so a
+line needs 256 x ceil(64/LANES) + 1 cycles there. At the minimum dwell, line
+markers must therefore be at least one cycle further apart than 256 dwells
+(any beam turnaround gives this). An output FIFO of four pixels absorbs short
+stalls. Even at that spacing no cycle of the correction is lost while each
+stall of ``img_ready`` (cycles low in a row) lasts at most 12 cycles and is
+followed by at least three times as many cycles with ``img_ready`` high, so
+that ``img_ready`` is high in at least three of every four cycles. Lines that
+follow closer, or stalls beyond that bound at the minimum spacing, fall behind
+and end in an overrun.
 
 Overrun. One closed line can wait while another drains. If a line opens in a
 half whose line has not been read to its end, every pixel of that old line not
-yet read is sent as zeros at the full output rate, ``LINE_OVERRUNS`` counts the
-line once, and the next header sent sets OVERRUN. The drain makes no read of a
-half from the cycle after a line opens in it. A waiting line whose half is
-reused before its drain starts is sent as its header and 256 zero pixels; if a
-further line then closes into that half before it is sent, the waiting line is
-dropped without being sent, having been counted once. Only lines shorter than
-the output's own line time, or a stall of ``img_ready`` longer than a line,
-lead to a dropped line.
+yet read is sent as zeros at the full output rate (one beat a cycle while
+``img_ready`` is high), ``LINE_OVERRUNS`` counts the line once, and OVERRUN is
+set in the first header that the correction takes after the overrun. A header
+that the correction has already taken keeps its value. A line has been read to
+its end once its last initialized pixel is read. Reusing the half of a short
+line after that is no overrun, even while its zero pixels are still being sent.
+The drain makes no read of a half from the cycle after a line opens in it. A
+waiting line whose half is reused before its drain starts is sent as its header
+and 256 zero pixels; if a further line then closes into that half before it is
+sent, the waiting line is dropped without being sent, having been counted once.
+Only lines shorter than the output's own line time, or a stall of ``img_ready``
+longer than a line, lead to a dropped line.
 
 Registers
 ---------
@@ -259,7 +299,7 @@ Registers
 The slave takes single 32-bit accesses. A transfer with ``ahb_hsize`` other than
 2, an unaligned address or an unmapped address gets an ERROR response (two
 cycles, the first with ``ahb_hreadyout`` low). Other transfers complete with no
-wait states. Reads of write-only registers return 0, and writes to read-only
+wait states, but for those held after ``hresetn`` (see Resets). Reads of write-only registers return 0, and writes to read-only
 registers complete with OKAY and change nothing. Registers marked *config*
 have no reset and keep their contents through both resets.
 
@@ -283,8 +323,8 @@ Offset                   Name     Access  Fields
 Unused bits read 0. Counters: 0 ACCEPTED, 1 NO_WINDOW, 2 UNLOCKED,
 3 OUTSIDE_LINE, 4 LINE_OVERRUNS, 5 SYNCS_MISSED, 6 LINES_SENT, 7 LOCK_LOSSES.
 Each is 32 bits, wraps, and is cleared by ``core_rst_n``. Photon counters add
-every photon of the cycle. ``COUNT`` registers keep the last snapshot and have
-no reset.
+every photon of the cycle. LINES_SENT counts a line when its header beat moves.
+``COUNT`` registers keep the last snapshot and have no reset.
 
 STATUS:
 
@@ -292,17 +332,24 @@ STATUS:
 Bit   Name            Meaning
 ====  ==============  =======================================================
 0     COMMIT_BUSY     a commit is requested or being carried out
-1     COMMIT_NEEDED   the core has run on its defaults since its last reset
+1     COMMIT_NEEDED   the core has run on its defaults since its last reset,
+                      until the first commit after it loads its coefficients,
+                      which is before COMMIT_BUSY falls
 2     RUN_BUSY        a run command is on its way to the core
 3     SNAPSHOT_BUSY   a snapshot is on its way
 4     CORE_RESET      the core is in reset, as seen in hclk
 5     LOCKED          the tracker is locked, as seen in hclk
 ====  ==============  =======================================================
 
+A STATUS read right behind a COMMIT, CTRL or SNAPSH write that gets OKAY shows
+that command's busy bit as 1.
+
 CTRL.RUN reads the core's run state as seen in hclk. A write to CTRL sends a
 run command with the written RUN bit; acquisition starts or stops within six
-clk_core cycles of the write's data phase plus three hclk cycles. The run state
-lives in clk_core and is cleared only by ``core_rst_n``.
+clk_core cycles of the write's data phase plus three hclk cycles. A run command
+whose RUN bit equals the core's run state changes nothing. RUN = 1 while running
+is therefore no new start and keeps the line number and pattern index. The run
+state lives in clk_core and is cleared only by ``core_rst_n``.
 
 Commit
 ------
@@ -311,9 +358,10 @@ Software writes the config registers and then COMMIT. The settings take effect
 together at a line boundary: a commit accepted while acquisition runs applies at
 the next ``beam_line`` that is captured, so that every photon captured in that
 cycle or later uses the new pattern, skews and windows, and every photon before
-it the old ones. A commit accepted while acquisition is stopped applies at once,
-but no earlier than eight cycles after the stop, when the photon pipeline is
-empty.
+it the old ones. A commit that the core accepts in cycle *a* while acquisition
+is stopped applies in cycle *a* + 1, but no earlier than eight cycles after the
+stop (cycle *s* + 8 for acquisition stopped from cycle *s*), when the photon
+pipeline is empty.
 The coefficients change when every line closed before the commit applied has
 been corrected, whether or not a new line has closed; every pixel of one line is
 corrected with one matrix. COMMIT_BUSY then falls.
@@ -335,7 +383,12 @@ write right behind COMMIT, CTRL or SNAPSH   counted as busy: ERROR if it is one 
 SNAPSH write while SNAPSHOT_BUSY            ERROR
 CTRL.RUN while a commit is pending          accepted; a stop closes the line; the commit then applies
                                             at once, or at the next line marker after a restart
-snapshot and a counter update               the snapshot holds every counter as of one cycle
+snapshot and a counter update               all eight counters are copied in one clk_core cycle
+                                            *u*, with what they counted up to cycle *u* - 1.
+                                            A photon, or a line marker that causes an overrun,
+                                            captured in cycle *t* is counted in *t* + 6, a sync
+                                            that shows a miss or loses lock in *t* + 2, and a
+                                            line in the cycle after its header beat moves
 two windows match one photon                the lowest-numbered window wins
 pixel and line marker in one cycle          the line marker acts; the pixel marker is ignored
 photon and marker in one cycle              the photon belongs to the new pixel or line
@@ -356,9 +409,10 @@ after it rises.
 ==============  ==========================================================================
 Reset alone     Effect
 ==============  ==========================================================================
-core_rst_n      Clears the photon, bank and drain pipelines, the half records, counters,
-                the output stream and the core side of the commit, run and snapshot
-                handshakes. Acquisition stops, every core setting returns to its default
+core_rst_n      Clears the sync tracker, the photon, bank and drain pipelines, the half
+                records, counters, the output stream and the core side of the commit,
+                run and snapshot handshakes. The tracker is left unlocked, with no
+                block begun. Acquisition stops, every core setting returns to its default
                 (windows off, skews 0, identity matrices, patterns 0, AVG_LOG2 4,
                 PATTERN_LAST 0) and COMMIT_NEEDED is set. SRAM contents are kept but
                 never sent. The AHB registers, config and COUNT registers keep their
@@ -380,12 +434,14 @@ hresetn         Clears the AHB state and the hclk side of the handshakes. Config
 Both SRAM ports are deselected during ``core_rst_n`` and whenever the banks
 have neither an accumulation update nor a drain read to make.
 
-During either reset no port accepts a transfer: ``img_valid`` is 0, front-end and
-marker inputs are ignored, and ``ahb_hreadyout`` is low while the slave is in
-reset and for two more hclk cycles, four in all after ``hresetn`` rises, while
-the synchronized core levels settle. An access in the first cycle after
-``hresetn`` rises therefore waits and then completes normally. The master must
-take this slave's ``ahb_hreadyout`` as its ``ahb_hready``.
+During ``core_rst_n`` ``img_valid`` is 0 and front-end and marker inputs are
+ignored. During the slave's reset ``ahb_hreadyout`` is low, and it stays low
+for two more hclk cycles, four in all after ``hresetn`` rises, while the
+synchronized core levels settle. An address phase that completes at one of
+the first four hclk edges after the rise, with ``ahb_hready`` high from
+another slave, is held, and its data phase gets three or four wait states and
+then completes normally (OKAY, or ERROR by the rules of Registers). Address
+phases while ``hresetn`` is low are not taken.
 
 Minimum lengths: ``core_rst_n`` low for at least 4 clk_core cycles and 4 hclk
 cycles; ``hresetn`` low for at least 4 hclk cycles and 4 clk_core cycles. These

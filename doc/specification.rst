@@ -617,13 +617,22 @@ the parasitics that sign-off reads.
    grades and in shift mode, hold at ss in functional mode at 80 MHz and in
    shift mode, and setup at ss at 90 MHz.
 3. The chains whose paths keep the margin without them, and that no port
-   drives or reads, are taken out by the router, and their drivers' nets are
-   routed again with every trunk held.
+   drives or reads, are taken out by the router. Every endpoint under 0 ns of
+   hold in the five hold tables gets a ``sky130_fd_sc_hd__dlygate4sd1_1``
+   (named ``hold_trim*``) before it, and only the new cells are legalized.
+   The drivers' and readers' nets are routed again with every trunk held.
 4. The result is extracted and timed the same way. The stage stops unless
    every chain left is needed at the margin, every input pin on a rerouted
    net and the whole design keep hold and setup at or above 0 in every
    table, the router's DRC report is empty, antennas are 0 and the design
    rules (with the test ports' case lifted) are clean.
+
+The delay cells cover readers on which the gap is larger than the margin.
+The first layout of release 1.6 left nine paths from the AHB ports into the
+held address phase's registers at -0.028 ns on sign-off's parasitics, where
+the router's extraction read +0.043 ns, because the capture clock there comes
+0.065 ns later on sign-off's parasitics than on the router's (Release 1.6 run
+record, Trim stage).
 
 The trim counts a chain needed at the same margin, and holds the result to
 0 on sign-off's parasitics, the sign-off's bar, since the gap that the
@@ -730,6 +739,7 @@ Gate                               Registers   Opens when                       
                                    and port 1  (16 gates, two a bank)            19-21%
                                    clocks
 ``u_stream.entry_gen[i]``          258 an      a result is pushed into entry i   6.9%
+                                   entry       (two entries then)
                                    entry
 ``u_drain.word_gen[b]``            32 a bank   bank b returns drain data         13.8%
 ``u_xtalk.result_gate_gen[c]``     3 or 1      stage 4 advances with a header,   13.8%
@@ -756,6 +766,38 @@ so they keep the free clock too.
 Releases 1.4 and 1.5 change no RTL. The locked bench passes unchanged at
 both periods.
 
+Output FIFO (release 1.6). At LANES = 12 and the minimum line spacing the
+correction has no spare cycle, and it stops whole while its result register
+waits on a full FIFO. With two entries, ``img_ready`` low 3 of every 12 cycles
+(or one stall of 8 cycles at some phases) cost correction cycles at each line
+end, the drain fell behind, and a half was reused before its last pixels were
+read. A cycle model of the result register and the FIFO showed that two
+entries stop the correction at a stall of 3 cycles and four take stalls of up
+to 14 cycles that are each followed by three times as many ready cycles.
+``stream_out`` now has four entries (Interface, Image stream states 12
+cycles), each behind its own clock gate, which opens on half as many pushes
+as with two.
+
+Held address phases (release 1.6). The slave took no address phase until it
+was awake, four hclk edges after ``hresetn`` rose, so with ``ahb_hready``
+driven by another slave an early transfer ended OKAY with no write and read
+data 0. An address phase is now sampled at its edge and held as pending two
+edges later, once the synchronized reset shows that ``hresetn`` was high at
+that edge, and the awake slave takes it in place of the bus (Interface,
+Resets). ``hresetn`` still reaches only its two-flop synchronizer.
+
+Sync tracker (release 1.6). A block now keeps the AVG_LOG2 of its first sync
+(``block_log2``), since the live value ended a block begun with a larger k
+at once and lost lock. A sequence of exactly three cycles fires in the cycle
+in which its capture is seen. The sync that loses lock is no capture, and it
+and every block begun while unlocked clear the slot 0 history and every armed
+prediction, so no trigger counts cycles from before the block. The 8-bit
+stamps cannot measure 253 cycles or more, so such a sequence predicts nothing
+(``zero_old``, set at 253 because a stand-in can place the slot 0 capture up
+to three cycles ahead), and a fired prediction expires when its next one
+passes. At 1 ps a unit the longest sequence is six cycles (Interface,
+Timestamps), so the stamps stay 8 bits.
+
 Changes by release
 ------------------
 
@@ -779,4 +821,7 @@ Release  Commit     Change in the design                                    Run 
 1.5      c5e5684    hold repaired at the 0.043 ns margin on routed wires,   Release 1.5 run record
                     the crossing head, the trim stage, ECO setup repair
                     to 0.04 ns; 7 hold buffers in place of 3,178
+1.6      RELEASE16  output FIFO of four pixels, held address phases after   Release 1.6 run record
+                    hresetn, sync tracker fixes, delay cells in the trim
+                    stage for hold misses on sign-off's parasitics
 =======  =========  ======================================================  ===========================

@@ -60,7 +60,7 @@ sync_tracker port              Dir      Meaning
 =============================  =======  =====================================================
 ``fe_sync_time``, ``_valid``   in       pins
 ``run``                        in       acquisition runs (config_shadow)
-``avg_log2``                   in       active setting
+``avg_log2``                   in       active setting, taken at the sync that starts a block
 ``pattern_laser[3:0]``         in       current pattern entry (line_control)
 ``pattern_gate[3:0]``          in       current pattern entry (line_control)
 ``fe_laser_trig``, ``_gate``   out      pins, registered
@@ -228,15 +228,16 @@ xtalk_control port             Dir      Meaning
 coefficient in a pipeline and returns the 33-bit product.
 
 ``stream_out`` turns each result into one header beat or four pixel beats,
-through a FIFO, onto the ``img_`` ports, and pulses ``header_sent`` for each
-header beat that moves.
+through a FIFO of four entries, onto the ``img_`` ports, and pulses
+``header_sent`` for each header beat that moves.
 
 Configuration and status
 ------------------------
 
 ``ahb_regs`` (hclk) holds the AHB-Lite slave, the config registers, CTRL,
 STATUS, COUNT copies and the hclk side of the three handshakes, with their
-synchronizers.
+synchronizers. An address phase that completes while the slave wakes is held
+in ``early_*`` registers until the slave takes it.
 
 =============================  =======  =====================================================
 ahb_regs port                  Dir      Meaning

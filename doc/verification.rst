@@ -266,6 +266,38 @@ unit``. ``make sram-gate-test-bad`` keeps port 1 selected in test mode and
 ``make status-unit-test-bad`` adds a stuck bit to the OUTSIDE_LINE increment;
 each fails its test.
 
+Block and tracker units
+-----------------------
+
+``tests/core_unit_tb.sv`` runs the whole block with the SRAM model and the
+kit's cell models in four states (``make core-unit-test``). At LANES = 12 and
+the minimum line spacing (a pixel marker every 6 cycles, a line marker every
+1,537), with a photon on every channel in every cycle and every photon in
+window 0, it sends ten lines for each ``img_ready`` pattern: always high, low
+3 of every 12 cycles, low 4 of every 16, one stall of 8 cycles a line at 24
+phases around mid-line and the line end (26 lines), and low 12 then high 36.
+Every header and every pixel count is checked exactly (6 counts a pixel, 7 in
+pixel 255), as are 1,025 beats a line, ``img_last``, LINE_OVERRUNS and
+LINES_SENT. The AHB cases drive ``ahb_hready`` as an interconnect does, high
+from a default slave outside this slave's data phases: a write of PATTERN[0]
+and a read of ID whose address phase completes in the first to fifth hclk
+cycle after ``hresetn`` rises, the same held through the reset, and a write
+of PATTERN[0] held through the reset and dropped at the rise ahead of a read
+of ID in the second and third cycle. On release 1.5's RTL 14 of the first
+18 cases failed, and the last two failed on the first version of the held
+address phase (Release 1.6 run record, Tests).
+
+``tests/tracker_unit_tb.sv`` drives ``sync_tracker`` alone (``make
+tracker-unit-test``) with its own model of Interface, Sync tracker and
+Triggers and gates, and checks ``fe_laser_trig`` in every cycle against the
+model's set of predicted cycles, with lock, P in every copy, the lock losses,
+the missed syncs and ``fe_det_gate``. Its 26 cases are steady sequences of 4
+to 6 cycles, sequences of 2 and 3 cycles, jittered sync spacing, AVG_LOG2
+lowered and raised within a block (running and stopped, and before the first
+block after reset), re-locks after a lock loss with AVG_LOG2 0 and 1 and
+after a long unlocked stretch, and sequences of 252, 253, 250 to 260, 266,
+3,200 and 6,400 cycles. On release 1.5's RTL 19 cases fail.
+
 Mutants
 -------
 
@@ -323,10 +355,17 @@ Not covered
 The SRAM read addresses and the half of each write are not checked.
 ``scan_out`` is not judged in functional mode: the RTL ties it low, but in
 the netlist it shows the last flop of each chain, and the bench runs on both.
-The bench does not change TRACK.AVG_LOG2 or TRACK.PATTERN_LAST while the
-tracker or a scan is running, does not depend on the slot numbering after a
-lock loss, and does not close lines faster than the stream can send 1,025
-beats each. Scan shift is outside this bench, and its netlist runs are those
+The block bench does not change TRACK.AVG_LOG2 or TRACK.PATTERN_LAST while
+the tracker or a scan is running, does not depend on the slot numbering after
+a lock loss, and does not close lines faster than the stream can send 1,025
+beats each; the tracker unit test covers the first two for the tracker alone.
+That test models no missed sync of a slot that still has a prediction, so the
+stand-in and expiry cases of Interface, Triggers and gates rest on the block
+bench's early misses; it holds every laser enabled and does not check
+``slot_offset`` or ``last_time``. The block unit test runs one seed, and its
+stall patterns stay within the stated bound. Probe runs of the same bench
+with 14 low and 42 high, and 15 and 45, lost nothing, and one with 20 and 60
+counted 9 overruns. Scan shift is outside this bench, and its netlist runs are those
 that the sign-off makes.
 
 The run changes and a commit's acceptance have no pin, so the two runs of
