@@ -309,8 +309,10 @@ module sync_tracker
 
   // zero_old marks a sequence too long for the stamps, which then predicts
   // nothing. It is set at 253 cycles, because a stand-in for a missed slot 0
-  // can place the capture up to three cycles ahead of the stamp.
-  assign span_valid = slot_seen[0] ? (zero_seen && !zero_old && !seen_begin) : sequence_known;
+  // can place the capture up to three cycles ahead of the stamp, and a span
+  // of 253 to 255 is such a capture ahead of the stamp.
+  assign span_valid = slot_seen[0] ? (zero_seen && !zero_old && !seen_begin && span_cycles <= 8'd252)
+                                   : sequence_known;
 
   // a sequence under three cycles cannot be predicted in time, and one of
   // exactly three fires in the cycle in which its capture is seen
@@ -368,7 +370,7 @@ module sync_tracker
         zero_seen <= 1'b1;
         sequence_known <= span_valid;
       end
-      if (slot_seen[0]) begin
+      if (slot_seen[0] || stand_in[0]) begin
         zero_old <= 1'b0;
       end else if (stamp - zero_stamp == 8'd252) begin
         zero_old <= 1'b1;
