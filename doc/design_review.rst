@@ -8,10 +8,11 @@ release 1.2's change to the line pattern at the triggers and gates, which
 worked cases through the specification and the patch alone, U1 to U9
 from the review of release 1.3's clock and gating plan, V1 to V4 from
 the review of release 1.4's speed grade, W1 to W10 from the review of
-release 1.5's hold repair and X1 to X9 from the review of its trim stage,
-each of which worked cases through the requirements, the specification and
-the change alone, the last two with timing runs of their own (on trial h5's
-and trial t1's sign-off databases). G1 and G2 come
+release 1.5's hold repair, X1 to X9 from the review of its trim stage and
+Y1 to Y9 from the review of release 1.6's RTL change, each of which worked
+cases through the requirements, the specification and the change alone, the
+last three with runs of their own (timing on trial h5's and trial t1's
+sign-off databases, and simulations of the changed units for Y). G1 and G2 come
 from a review of the speed grade's budgets against release 1.3's figures. Each row gives the failing case, its
 severity, the fix in the design or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see Verification).
@@ -492,3 +493,71 @@ that covers it. Bench runs are named by their plusargs (see Verification).
      - minor
      - The specification describes it (Specification, Hold repair).
      - review
+   * - Y1
+     - Sequence of 8 cycles, slot 0 missed and predicted for cycle 100, the
+       later syncs early (slot 1 at 96, slot 0 at 99), then none: the real
+       slot 0 capture came before its stand-in's cycle, a span of 255 armed
+       a prediction, and ``fe_laser_trig[0]`` pulsed in cycle 354.
+     - major
+     - A slot 0 span counts only up to 252 cycles.
+     - make tracker-unit-test
+   * - Y2
+     - A sync every 60 cycles (a sequence of 240), slot 0 missed at 740 and
+       shown at 800: ``zero_old`` was set 252 cycles after the last real
+       slot 0 capture and kept, so the triggers at 1220 to 1400 did not come.
+     - minor
+     - A slot 0 stand-in clears ``zero_old``, as a capture does.
+     - make tracker-unit-test
+   * - Y3
+     - The missed-sync table of Interface, Triggers and gates left out the
+       missed sync's own trigger in cycle *p*, which fires before the miss is
+       seen.
+     - minor
+     - The table gives the pulse in *p* in every row where the tracker is
+       locked.
+     - review
+   * - Y4
+     - After a re-lock the first prediction comes from the block's second
+       slot 0 capture itself, where Interface said from the first capture
+       after it.
+     - minor
+     - Interface says at or after.
+     - make tracker-unit-test (relock cases)
+   * - Y5
+     - An address phase at the first hclk edge after ``hresetn`` falls is
+       carried out, where Interface said that no phase is taken while
+       ``hresetn`` is low.
+     - minor
+     - Interface, Resets states the edge at which the slave enters reset.
+     - review
+   * - Y6
+     - An address phase at a later edge while ``hresetn`` is low, or a held
+       phase that a second reset cuts, ends OKAY after wait states with no
+       write and read data 0 (as in release 1.5).
+     - minor
+     - None in the RTL: AHB-Lite resets its masters with ``hresetn``, so no
+       master presents such a transfer. Interface, Resets and Integration
+       notes state the outcome.
+     - review
+   * - Y7
+     - In ``test_mode`` the slave's reset is the pin, so phases while
+       ``hresetn`` is low are held and carried out, and a phase at the first
+       edge after the rise gets three wait states.
+     - minor
+     - None: the AHB-Lite slave is not used in test mode.
+     - review
+   * - Y8
+     - ``ahb_hsel`` with an IDLE transfer in the first cycle after the rise
+       gets wait states, where AHB-Lite asks a zero-wait OKAY for IDLE (as in
+       release 1.5).
+     - minor
+     - None: the locked top-level bench requires ``ahb_hreadyout`` low until
+       the slave is awake. Stated as open.
+     - review
+   * - Y9
+     - The stream FIFO's comment gave a stall of up to 14 cycles from the cycle
+       model, which no bench run measured.
+     - minor
+     - The bench runs stalls of 12 cycles (the interface's bound) and probes
+       of 14 and 15; the comment keeps the model's figure and says so.
+     - make core-unit-test

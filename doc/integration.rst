@@ -327,8 +327,10 @@ edges after it rises. A transfer whose address phase completes at one of the
 first four edges after the rise, with ``ahb_hready`` high from a default or
 other slave, is held and answered in its data phase after three or four wait
 states, OKAY or ERROR as any other (Interface, Resets). An address phase from
-the fifth edge on is taken as usual. Address phases while ``hresetn`` is low
-are not taken.
+the fifth edge on is taken as usual. A transfer presented while ``hresetn`` is
+low, after the first edge of the fall, is not carried out and ends OKAY with
+read data 0 once the slave wakes, which no AHB-Lite master, reset with the
+bus, asks for.
 
 The worst port slacks of release 1.5 come from the OpenSTA sessions of
 Measurement sessions, with setup at ss and hold at ff. Hold is the same at

@@ -95,8 +95,8 @@ capture cycle of the last sync of slot *k* plus the number of cycles between
 the last two captures of slot 0 syncs as they stand when that sync is
 captured, so that a slot 0 sync counts its own capture. Only captures since
 the tracker last started a block while unlocked count, so after a lock the
-first trigger of each slot comes from its first capture after the block's
-second slot 0 capture. A sequence (the cycles between those two slot 0
+first trigger of each slot comes from its first capture at or after the
+block's second slot 0 capture. A sequence (the cycles between those two slot 0
 captures) under three cycles or of 253 cycles or more predicts nothing. A
 missed sync counts as captured in the cycle in which it was predicted, and its
 prediction of the next sync of its slot uses that number as it stands in that
@@ -114,9 +114,9 @@ captured again:
 =======================================  ====================================================
 Case                                     Triggers of the missed sync's slot
 =======================================  ====================================================
-*r* at most *p* - 2                      pulse in *p*, and in *p* + *S* from the stand-in
-*r* from *p* - 1 to *p* + *S* - 2        pulse in *p* + *S* from the stand-in
-*r* at *p* + *S* - 1 or later            none; the stand-in's prediction has passed
+*r* at most *p* + *S* - 2                pulse in *p*, and in *p* + *S* from the stand-in
+*r* at *p* + *S* - 1 or later            pulse in *p*, then none; the stand-in's prediction
+                                         has passed
 *p* before the tracker locked            none
 =======================================  ====================================================
 
@@ -440,8 +440,13 @@ for two more hclk cycles, four in all after ``hresetn`` rises, while the
 synchronized core levels settle. An address phase that completes at one of
 the first four hclk edges after the rise, with ``ahb_hready`` high from
 another slave, is held, and its data phase gets three or four wait states and
-then completes normally (OKAY, or ERROR by the rules of Registers). Address
-phases while ``hresetn`` is low are not taken.
+then completes normally (OKAY, or ERROR by the rules of Registers), unless
+``hresetn`` falls again first. The slave enters reset two hclk edges after
+``hresetn`` falls, so an address phase at the first edge after the fall is
+still carried out. A transfer whose address phase completes at a later edge
+while ``hresetn`` is low, or that a reset cuts, is not carried out, and its
+data phase ends OKAY, with read data 0, after the slave wakes. AHB-Lite
+resets its masters with ``hresetn``, so they present no transfer then.
 
 Minimum lengths: ``core_rst_n`` low for at least 4 clk_core cycles and 4 hclk
 cycles; ``hresetn`` low for at least 4 hclk cycles and 4 clk_core cycles. These

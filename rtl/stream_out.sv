@@ -15,8 +15,9 @@ module stream_out (
 );
 
   // four pixels besides the output beat, a power of two so that the indexes wrap
-  // Four take a stall of up to 14 cycles at six cycles a pixel without stopping the
-  // correction, which has no cycle to spare at the minimum line spacing.
+  // In a cycle model four take a stall of up to 14 cycles at six cycles a pixel
+  // without stopping the correction, which has no cycle to spare at the minimum
+  // line spacing.
   localparam int DEPTH = 4;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int USED_BITS = $clog2(DEPTH + 1);
