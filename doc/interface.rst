@@ -97,7 +97,9 @@ captured, so that a slot 0 sync counts its own capture. Only captures since
 the tracker last started a block while unlocked count, so after a lock the
 first trigger of each slot comes from its first capture at or after the
 block's second slot 0 capture. A sequence (the cycles between those two slot 0
-captures) under three cycles or of 253 cycles or more predicts nothing. A
+captures, taken in the order of the syncs, a missed sync's stand-in included)
+under three cycles or of 253 cycles or more predicts nothing, as does a slot 0
+capture that comes before the cycle of the stand-in ahead of it. A
 missed sync counts as captured in the cycle in which it was predicted, and its
 prediction of the next sync of its slot uses that number as it stands in that
 cycle. A capture of slot *k* in cycle *t* replaces the slot's prediction from

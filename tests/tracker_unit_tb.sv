@@ -51,6 +51,8 @@ module tracker_unit_tb;
   longint zero_previous;
   longint active_from [4][$];
   longint target [4][$];
+  bit listed;
+  bit listed_at [4][longint];
   int model_losses;
   int unsigned sync_time;
 
@@ -114,10 +116,29 @@ module tracker_unit_tb;
     place_prediction(k, at);
   endfunction
 
-  // a missed sync of a slot with a prediction is not modelled, so it fails the case
+  // a missed sync of a slot with a prediction is not modelled, so it fails a case
+  // that does not list its own triggers
   function automatic void note_missed(int k);
-    if (target[k].size() > 0 && target[k][target[k].size() - 1] >= 0)
+    if (!listed && target[k].size() > 0 && target[k][target[k].size() - 1] >= 0)
       mismatch($sformatf("bench: a missed sync of slot %0d with a prediction is outside the model", k));
+  endfunction
+
+  // triggers listed by the case, in place of the model's
+  function automatic void list_trigger(int k, longint at);
+    listed = 1'b1;
+    listed_at[k][at] = 1'b1;
+  endfunction
+
+  // a trigger every spacing cycles from first to last, the slot advancing by one each time
+  function automatic void list_triggers(longint first, longint last, int spacing, int first_slot);
+    for (longint at = first; at <= last; at += spacing)
+      list_trigger(32'((first_slot + (at - first) / spacing) % 4), at);
+  endfunction
+
+  function automatic bit due(int k, longint at);
+    if (listed)
+      return listed_at[k].exists(at);
+    return predicted(k, at);
   endfunction
 
   // period model
@@ -207,7 +228,7 @@ module tracker_unit_tb;
     logic [3:0] trigger;
 
     for (int k = 0; k < 4; k++)
-      trigger[k] = pattern_laser[k] && run_at[one_back] && locked_after[three_back] && predicted(k, cycle);
+      trigger[k] = pattern_laser[k] && run_at[one_back] && locked_after[three_back] && due(k, cycle);
     expected_triggers += $countones(trigger);
     if (fe_laser_trig !== trigger)
       mismatch($sformatf("fe_laser_trig %b, expected %b", fe_laser_trig, trigger));
@@ -286,9 +307,11 @@ module tracker_unit_tb;
     zero_last = 0;
     zero_previous = 0;
     model_losses = 0;
+    listed = 1'b0;
     for (int k = 0; k < 4; k++) begin
       active_from[k].delete();
       target[k].delete();
+      listed_at[k].delete();
     end
     run_at = '{default: 1'b0};
     locked_after = '{default: 1'b0};
@@ -417,6 +440,47 @@ module tracker_unit_tb;
     end_case(100, 120);
   endtask
 
+  // sequences of 8 cycles, slot 0 missed where predicted for cycle 100 and the syncs after it early
+  // The stand-in for the missed sync counts as a capture in cycle 100, after slot 0 is captured
+  // again in cycle 99, so that capture spans -1 cycles and predicts nothing. Slot 3 is captured
+  // in cycle 95, which replaces its trigger in cycle 98.
+  task automatic missed_early_case();
+    begin_case("missed_slot_0_early_syncs", 24'h7ff000);
+    avg_log2 = 3'd0;
+    run = 1'b1;
+    list_triggers(36, 96, 2, 0);
+    list_trigger(0, 100);
+    list_trigger(1, 104);
+    list_trigger(2, 105);
+    list_trigger(3, 106);
+    syncs(1, '{21}, '{1});
+    syncs(36, '{2}, '{4000});
+    syncs(3, '{1}, '{4000});
+    syncs(1, '{1}, '{8000});
+    syncs(3, '{1}, '{4000});
+    expect_model(cycle == 100 && model_locked && period == 4000 && model_losses == 0,
+                 "last sync, slot 0, in cycle 99");
+    idle(540);
+    end_case(35, 35);
+  endtask
+
+  // sequences of 240 cycles, slot 0 missed in cycle 740 and shown by slot 1 in cycle 800
+  // The stand-in counts as a capture in cycle 740, so slot 0 captured in cycle 980 spans 240 cycles.
+  task automatic missed_long_case();
+    begin_case("missed_slot_0_sequence_240_cycles", 24'hff8000);
+    avg_log2 = 3'd0;
+    run = 1'b1;
+    list_triggers(500, 2000, 60, 0);
+    syncs(1, '{21}, '{1});
+    syncs(11, '{60}, '{4000});
+    syncs(1, '{120}, '{8000});
+    syncs(16, '{60}, '{4000});
+    expect_model(cycle == 1761 && model_locked && period == 4000 && model_losses == 0,
+                 "last sync, slot 1, in cycle 1760");
+    idle(600);
+    end_case(26, 26);
+  endtask
+
   // slots 0 and 1 in consecutive cycles: a sequence of 2 cycles predicts nothing
   task automatic sequence_2_case();
     begin_case("sequence_2_cycles", 24'h800000);
@@ -505,6 +569,8 @@ module tracker_unit_tb;
     sequence_3_case("sequence_3_cycles_k0", 0, '{4000, 4000, 8000});
     sequence_3_case("sequence_3_cycles_k1", 1, '{4000, 4000, 8000});
     sequence_3_case("sequence_3_cycles_slot_2_missed", 0, '{4000, 8000, 4000});
+    missed_early_case();
+    missed_long_case();
     relock_case("relock_k0", 0, 2, 6);
     relock_case("relock_k1", 1, 2, 6);
     relock_case("relock_next_cycle", 0, 1, 1);
