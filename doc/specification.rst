@@ -315,7 +315,7 @@ west and east regions on met4.
 Level        Rule
 ===========  ==============================================================
 root         one ``clkbuf_16`` under the pin
-branch       at most three hubs, and at most six hubs and gates in all
+branch       at most three hubs, and at most eight hubs and gates in all
 hub          at most four taps, at its taps' centroid
 tap          at most 160 sinks and 800 um across, at its sinks' centroid,
              one for each SRAM clock pin's gate
@@ -384,11 +384,13 @@ flow places them as follows.
 * A gate whose registers fit in two leaves of the size below stands in the
   place of a tap, since more leaves on a gate, which drives them more
   slowly than a tap buffer, made it the latest branch. Larger gates hang on
-  the nearest branch that drives fewer than six hubs and gates, level with
+  the nearest branch that drives fewer than eight hubs and gates, level with
   the hubs, or on a branch of their own. Taking the nearest branch alone had
   loaded one with 11 pins and 0.46 pF, whose slew of 0.7 ns set the latest
   branch, and the limit came with trial u2 (Release 1.4 run record,
-  Trials).
+  Trials). It was six until release 1.6, whose placement then left gates
+  on branches of their own with one or two loads, each a trunk run from the
+  corridor's foot (Release 1.6 run record, Clock power).
 * Below a gate its registers are cut into taps as a column's are, and a
   gate of several taps drives them through a ``clkbuf_16`` beside it. A
   coefficient gate that drove its two taps itself took 0.93 ns at 0.66 ns of

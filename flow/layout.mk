@@ -51,7 +51,10 @@ export CLOCK_GATE_LEAF_SPAN := 150
 export CLOCK_GATE_LEAF_CELL := sky130_fd_sc_hd__clkbuf_16
 export CLOCK_HUB_LOADS := 4
 export CLOCK_BRANCH_HUBS := 3
-export CLOCK_BRANCH_LOADS := 6
+# A gate that finds no branch with room gets a branch of its own from the
+# corridor's foot; with six loads the four-entry output FIFO's placement left
+# such branches of one and two loads (0.23 mW of clk_core power at 80 MHz)
+export CLOCK_BRANCH_LOADS := 8
 export CLOCK_LEAF_CELLS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SLEW := 0.20
 export CLOCK_GATED_LEAF_SLEW := 0.15
