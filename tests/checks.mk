@@ -190,3 +190,36 @@ xcheck-bad:
 	status=0; $(call SIM_FOUR_STATE,$(CHECKS_DIR)/xcheck/bad.f,xcheck_tb,1) > $(CHECKS_DIR)/xcheck/bad.log 2>&1 || status=$$?; \
 	  grep '^XCHECK' $(CHECKS_DIR)/xcheck/bad.log | tail -3; \
 	  test $$status -ne 0 && grep -q '^XCHECK FAIL: [0-9]* samples' $(CHECKS_DIR)/xcheck/bad.log
+
+# the integration notes' figures of the last sign-off: clock arrivals of both
+# trees, reference pins, port slacks, the scan_en window and the crossings'
+# endpoints, one OpenSTA session for each line below, two at a time
+FIGURES_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+# reference pins of another constraint file are measured too, such as the hand-off's
+FIGURES_REFERENCE_SDC ?=
+FIGURES_DIR := $(CHECKS_DIR)/figures
+FIGURES_SESSIONS := func80:ss_100C_1v60:80 func80:tt_025C_1v80:80 func80:ff_n40C_1v95:80 \
+  func90:ss_100C_1v60:90 func90:ff_n40C_1v95:90 shift:ss_100C_1v60:shift shift:ff_n40C_1v95:shift \
+  scan:ss_100C_1v60:shift scan:ff_n40C_1v95:shift gates80:ss_100C_1v60:80
+FIGURES_SESSION = name=$${session%%:*}; rest=$${session\#*:}; corner=$${rest%%:*}; grade=$${rest\#*:}; \
+  if [ $$grade = shift ]; then sdcs="$(SHIFT_SDC_FILE)"; mode=shift; \
+  else sdcs="constraints/$(TOP)_grade_$$grade.sdc constraints/$(TOP)_func.sdc"; mode=func; fi; \
+  extra=""; case $$name in scan) extra=FIGURES_SCAN_EN=1;; gates80) extra=FIGURES_GATE_ENABLES=1;; esac; \
+  env FIGURES_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" FIGURES_DB=$(FIGURES_RUN)/layout/final.odb \
+    FIGURES_SPEF=$(FIGURES_RUN)/parasitics/$$corner.spef FIGURES_SDC="$$sdcs" FIGURES_MODE=$$mode FIGURES_CORNER=$$corner \
+    FIGURES_OUT=$(FIGURES_DIR)/$${name}_$$corner.txt FIGURES_REFERENCE_SDC="$(FIGURES_REFERENCE_SDC)" $$extra \
+    openroad -no_init -no_splash -threads 2 -exit scripts/integration_figures.tcl > $(FIGURES_DIR)/$${name}_$$corner.log 2>&1
+
+.PHONY: integration-figures
+
+integration-figures:
+	mkdir -p $(FIGURES_DIR)
+	@pids=""; \
+	for session in $(FIGURES_SESSIONS); do \
+	  ( $(FIGURES_SESSION) ) & pids="$$pids $$!"; \
+	  while [ $$(jobs -r | wc -l) -ge 2 ]; do sleep 1; done; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -l '^ERROR' $(FIGURES_DIR)/*.txt 2>/dev/null && failed=1; \
+	test $$failed -eq 0 || { echo "integration figures: FAILED, see $(FIGURES_DIR)"; exit 1; }; \
+	echo "integration figures: $(words $(FIGURES_SESSIONS)) sessions in $(FIGURES_DIR)"
