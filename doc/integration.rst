@@ -3,8 +3,8 @@ Integration notes
 
 ``mallet_pie`` is handed to chip integration as one hardened block in
 sky130hd, with clk_core at 80 MHz in the product and at 90 MHz in a faster
-speed grade of the same layout. These notes describe release 1.5, commit
-c5e5684, as its release run built it (Release 1.5 run record). Every figure
+speed grade of the same layout. These notes describe release 1.6, commit
+f9e799e, as its release run built it (Release 1.6 run record). Every figure
 below comes from that run's build, either from its reports or from the
 OpenSTA sessions on its sign-off database that are given in Measurement
 sessions, and the source is named with each.
@@ -60,9 +60,9 @@ release run at each grade.
 =========================================  ==================  ==============  ==============
 Read-back check                            Tolerance           80 MHz          90 MHz
 =========================================  ==================  ==============  ==============
-worst setup and hold, func and shift at    10 ps               2.5 ps          2.5 ps
+worst setup and hold, func and shift at    10 ps               1.7 ps          1.7 ps
 ss and ff, against the sign-off's
-port arcs of the views against flat        15 ps or 0.25% of   9.7 ps          9.7 ps
+port arcs of the views against flat        15 ps or 0.25% of   9.4 ps          9.4 ps
 timing, 608 arcs a corner                  the arc
 signal ports of the abstract, the views    all agree           310 of 310      310 of 310
 and the netlist
@@ -73,10 +73,10 @@ GDS top cell and macros                    as the abstract     8 SRAMs, 312    t
 rules report                               clean               PASSED          PASSED
 =========================================  ==================  ==============  ==============
 
-The largest slack difference is a setup figure in functional mode at ff. The
-largest arc difference, at ss on ``ahb_hrdata[25]``, comes from the views'
-tables, which hold three input slews (``readback_80.txt`` and
-``readback_90.txt`` of the release run).
+The largest slack difference is a setup figure in shift mode at ff, on
+``ahb_hrdata[21]``. The largest arc difference, at ss on ``ahb_hrdata[1]``,
+comes from the views' tables, which hold three input slews
+(``readback_80.txt`` and ``readback_90.txt`` of the release run).
 
 The port budgets are the same in nanoseconds at both grades, so one set of
 timing views serves both. Only the minimum period of clk_core in a view
@@ -205,16 +205,16 @@ latest late arrival, and the skew is the spread of the late or of the early
 arrivals. The port budgets count from the mean arrival, which is the mean
 over the clock's registers of the midpoint between early and late arrival,
 with SRAMs and clock gates left out, as the sign-off's clocks check takes
-it. The port registers are those on paths from or to the ports, 224 of
-clk_core and 2,052 of hclk (the sign-off's clocks check). The sign-off holds the largest distance of a port
-register from the mean to 0.5 ns on clk_core and to 0.6 ns on hclk. In both
-tables the mean over every register and that distance are the sign-off's
-clocks check of the 80 MHz run (``clock_arrival`` figures and ``port_skew``
-items of its report), which the session of Measurement sessions repeats to
-the digits shown. The mean at the port registers is the session's, over the
-sign-off's list of port registers.
+it. The port registers are those on paths from or to the ports, 226 of
+clk_core and 2,071 of hclk (the sign-off's clocks check). The sign-off holds
+the largest distance of a port register from the mean to 0.5 ns on clk_core
+and to 0.6 ns on hclk. In both tables the mean over every register and that
+distance are the sign-off's clocks check of the 80 MHz run
+(``clock_arrival`` figures and ``port_skew`` items of its report), which the
+session of Measurement sessions repeats to the digits shown. The mean at the
+port registers is the session's, over the same port registers.
 
-clk_core has 8,508 register and latch clock pins and 16 SRAM clock pins
+clk_core has 9,033 register and latch clock pins and 16 SRAM clock pins
 (the project's clock report in the release run). The insertion and skew rows are those of the project's clock report in the
 release run (``make checks``), and the session of Measurement sessions gives
 the same figures at every corner.
@@ -222,25 +222,27 @@ the same figures at every corner.
 =============================================  ========  ========  ========
 clk_core (ns)                                  ss        tt        ff
 =============================================  ========  ========  ========
-earliest late arrival                          3.027     1.674     1.096
-latest late arrival (insertion delay)          3.343     1.890     1.259
-skew of late arrivals                          0.316     0.216     0.163
-skew of early arrivals                         0.286     0.195     0.148
-earliest and latest early arrival              2.739,    1.514,    0.992,
-                                               3.025     1.710     1.140
-mean arrival, every register                   3.053     1.711     1.126
-mean arrival, port registers                   3.007     1.702     1.123
-largest distance of a port register from       0.142     0.060     0.027
+earliest late arrival                          3.014     1.687     1.092
+latest late arrival (insertion delay)          3.371     1.881     1.232
+skew of late arrivals                          0.357     0.195     0.140
+skew of early arrivals                         0.323     0.176     0.127
+earliest and latest early arrival              2.727,    1.526,    0.988,
+                                               3.050     1.702     1.115
+mean arrival, every register                   3.043     1.704     1.121
+mean arrival, port registers                   3.025     1.710     1.126
+largest distance of a port register from       0.073     0.032     0.025
 the mean
 =============================================  ========  ========  ========
 
 The specification holds clk_core to 3.5 ns of insertion delay and 0.6 ns of
 skew at every corner. At ss the latest sink is
-``u_drain.word_gen[3].word_q[23]`` and the earliest
-``u_xtalk.lane_gen[4].lane_unit.product[23]``. The latest SRAM clock pin is
-``g_bank[6].u_bank.u_sram.u_macro/clk0`` at 3.262 ns (the clock report).
+``u_drain.word_gen[3].word_q[16]`` and the earliest
+``u_xtalk.lane_gen[5].lane_unit.product[12]``. At tt and ff the earliest
+sink is an SRAM clock pin, ``g_bank[5].u_bank.u_sram.u_macro/clk0``. The
+latest SRAM clock pin is ``g_bank[3].u_bank.u_sram.u_macro/clk1`` at
+3.235 ns (the clock report).
 
-hclk has 2,063 register clock pins and 2 lockup latches (session of
+hclk has 2,082 register clock pins and 2 lockup latches (session of
 Measurement sessions). No project check
 measures its whole tree, so the arrival and skew rows come from the session
 of Measurement sessions.
@@ -248,16 +250,16 @@ of Measurement sessions.
 =============================================  ==============  ==============  ==============
 hclk (ns)                                      ss              tt              ff
 =============================================  ==============  ==============  ==============
-earliest late arrival                          3.171           1.751           1.149
-latest late arrival (insertion delay)          3.745           2.079           1.369
-skew of late arrivals                          0.574           0.328           0.220
-skew of early arrivals                         0.519           0.297           0.199
-earliest and latest early arrival              2.869, 3.388    1.584, 1.881    1.040, 1.239
-late arrivals of the 256 count copies          3.171 to 3.186  1.751 to 1.762  1.149 to 1.158
-late arrivals of the other 1,809 sinks         3.445 to 3.745  1.877 to 2.079  1.223 to 1.369
-mean arrival, every register                   3.356           1.843           1.205
-mean arrival, port registers                   3.356           1.843           1.204
-largest distance of a port register from       0.337           0.176           0.110
+earliest late arrival                          3.328           1.825           1.194
+latest late arrival (insertion delay)          4.011           2.212           1.437
+skew of late arrivals                          0.683           0.387           0.243
+skew of early arrivals                         0.618           0.350           0.220
+earliest and latest early arrival              3.011, 3.629    1.651, 2.001    1.080, 1.300
+late arrivals of the 256 count copies          3.328 to 3.351  1.825 to 1.840  1.194 to 1.206
+late arrivals of the other 1,828 sinks         3.740 to 4.011  2.029 to 2.212  1.325 to 1.437
+mean arrival, every register                   3.617           1.984           1.296
+mean arrival, port registers                   3.617           1.983           1.296
+largest distance of a port register from       0.447           0.246           0.159
 the mean
 =============================================  ==============  ==============  ==============
 
@@ -265,22 +267,25 @@ The count copies of ``u_ahb`` (``u_ahb.count_copy``), which capture the
 status snapshot from clk_core in shift mode, keep their own branch arrival
 and are clocked earlier than the rest of hclk on purpose (Specification,
 Clock trees). They are the earliest hclk sinks and the port registers
-farthest from the mean. The latest sink is
-``u_ahb.coef_gen[20].word_q[14]`` at ss and ``u_ahb.error_second`` at tt and
-ff. The specification sets no insertion or skew limit of its own for hclk.
-Note that its latest arrival at ss, 3.745 ns, lies beyond the 3.5 ns that
-clk_core is held to, and that its skew of late arrivals at ss is 26 ps
-under clk_core's 0.6 ns.
+farthest from the mean. The latest sink is ``u_ahb.coef_gen[9].word_q[24]``
+at ss and ``u_ahb.coef_gen[9].word_q[11]`` at tt and ff. The specification
+sets no insertion or skew limit of its own for hclk. Note that its latest
+arrival at ss, 4.011 ns, lies 0.511 ns beyond the 3.5 ns that clk_core is
+held to, and that its skew of late arrivals at ss, 0.683 ns, exceeds
+clk_core's 0.6 ns by 83 ps. The port skew, which the sign-off does hold, is
+0.447 ns against 0.6 ns.
 
-The mean arrival over every register is the origin of the port budgets.
-The constraints name it as one register's clock pin (``-reference_pin``),
-the register whose largest distance from the mean over the three corners is
-the least. This is ``g_bank[1].u_bank.update8_inc[0]`` for clk_core, at
-3.053, 1.722 and 1.141 ns at ss, tt and ff (midway between early and late),
-so the budgets count from within 15 ps of the mean, and
-``u_ahb.coef_gen[26].word_q[16]`` for hclk, at 3.356, 1.844 and 1.203 ns,
-within 2 ps (session of Measurement sessions). A parent that balances its own registers
-to the block's takes the mean arrivals above.
+The mean arrival over every register is the origin of the port budgets. The
+hand-off constraints name it as one register's clock pin
+(``-reference_pin``), the register whose largest distance from the mean over
+the three corners is the least. This is
+``u_xtalk.lane_gen[1].lane_unit.low_high_q[11]`` for clk_core, at 3.041,
+1.704 and 1.121 ns at ss, tt and ff (midway between early and late), so the
+budgets count from within 2 ps of the mean, and
+``u_ahb.coef_gen[0].word_q[6]`` for hclk, at 3.618, 1.989 and 1.294 ns,
+within 5 ps (hand-off constraints, and sessions of Measurement sessions). A
+parent that balances its own registers to the block's takes the mean
+arrivals above.
 
 The clock trunks, from each clock pin to the last buffer level, run on met3
 and met4 only, and met1 and met2 of a trunk net lie only inside the cell whose
@@ -288,8 +293,8 @@ pin they reach (product rule 1). A trunk net is every clock net with a clock
 buffer below it, through buffers, inverters and clock gates. The trunk wires
 have the layers' default width and spacing (0.30 um on met3 and met4), as
 every clock net has, and are driven by ``sky130_fd_sc_hd__clkbuf_16``
-buffers. The routed block has 771 trunk nets with 82.5 mm of wire on met3
-and 59.9 mm on met4 (rules report of the release run).
+buffers. The routed block has 893 trunk nets with 105.4 mm of wire on met3
+and 68.5 mm on met4 (rules report of the release run).
 
 Timing at the boundary
 ----------------------
@@ -332,7 +337,7 @@ low, after the first edge of the fall, is not carried out and ends OKAY with
 read data 0 once the slave wakes, which no AHB-Lite master, reset with the
 bus, asks for.
 
-The worst port slacks of release 1.5 come from the OpenSTA sessions of
+The worst port slacks of release 1.6 come from the OpenSTA sessions of
 Measurement sessions, with setup at ss and hold at ff. Hold is the same at
 both grades and in both modes. Each figure is the least slack over every path
 from an input or to an output of the row, and each equals the worst of that
@@ -343,27 +348,31 @@ Ports                  Setup,      Setup,      Setup,      Hold, ff
                        80 MHz      90 MHz      shift       (ns)
                        (ns)        (ns)        (ns)
 =====================  ==========  ==========  ==========  ==========
-``fe_`` inputs         1.797       0.450       16.572      0.161
-``fe_`` outputs        2.029       0.682       16.804      0.260
-``beam_`` inputs       4.566       3.218       16.241      0.373
-``img_ready``          2.691       1.343       14.966      0.165
-``img_`` outputs       4.358       3.011       16.633      0.440
-``ahb_`` inputs        2.018       2.018       12.418      0.122
-``ahb_`` outputs       2.465       2.465       12.865      0.443
-``scan_in``            3.945       2.598       16.870      0.258
-``scan_out``           4.571       3.224       17.496      0.276
+``fe_`` inputs         2.338       0.991       17.113      0.152
+``fe_`` outputs        2.047       0.700       16.822      0.252
+``beam_`` inputs       4.981       3.634       16.656      0.271
+``img_ready``          2.516       1.168       14.791      0.200
+``img_`` outputs       4.383       3.035       16.658      0.380
+``ahb_`` inputs        2.018       2.018       12.418      0.005
+``ahb_`` outputs       1.884       1.884       12.284      0.372
+``scan_in``            4.374       3.027       17.299      0.043
+``scan_out``           4.400       3.053       17.325      0.329
 =====================  ==========  ==========  ==========  ==========
 
-The west inputs at 90 MHz are the tightest ports, with 0.450 ns at
-``fe_photon_valid[1]``.
+The west outputs at 90 MHz are the tightest ports for setup, with 0.700 ns
+at ``fe_det_gate[0]``, and at 80 MHz the AHB outputs, with 1.884 ns at
+``ahb_hrdata[31]``. The AHB inputs are the tightest for hold, with 0.005 ns
+from ``ahb_hwrite`` into ``u_ahb.early_write``, which is the block's worst
+hold in both modes (the sign-off's ``hold`` items at ff).
 
 Measurement sessions
 --------------------
 
-No committed script makes the hclk arrivals or the port slacks, so they were
-measured outside make, in OpenSTA sessions on the release 1.5 build's
-sign-off database and parasitics. Each session reads, in this order (paths in
-the release build's folder)::
+No check of ``make signoff`` makes the hclk arrivals or the port slacks, so
+they were measured outside it, in OpenSTA sessions on the release build's
+80 MHz sign-off database and parasitics, one for each corner and set of
+constraints, which ``scripts/integration_figures.tcl`` runs. Each session
+reads, in this order (paths in the release build's folder)::
 
   openroad -no_init -no_splash -threads 2
   read_liberty sky130_fd_sc_hd__CORNER.lib       (the kit's, at the corner)
@@ -383,6 +392,8 @@ buffers, inverters and clock gates, as the project's clock report does, and
 each sink's late and early arrival is the pin's ``arrival_max`` and
 ``arrival_min`` of its active edge. The mean is ``mean_clock_arrival`` from
 the sign-off's ``/opt/signoff/sdc.tcl``, which the constraints source.
+The port registers are found as the sign-off's clocks check takes them,
+from the paths from the inputs and to the outputs.
 The port slacks are the least slack of ``find_timing_paths`` from each input
 group or to each output group, for setup at ss and for hold at ff.
 
@@ -391,26 +402,32 @@ ff under the 90 MHz constraints, and ss and ff under the shift constraints.
 The ff session under the shift constraints also gave the worst hold between
 the clocks, from ``find_timing_paths -from`` one clock ``-to`` the other.
 Their clk_core figures equal the project's clock report at every corner
-(3.343 and 0.316 ns at ss), their hclk means and port-register distances
+(3.371 and 0.357 ns at ss), their hclk means and port-register distances
 equal the sign-off's clocks check, and each session's worst setup and hold
-equal the sign-off's at that corner and mode (setup +1.576, +0.229 and
-+12.233 ns at ss, hold +0.037 ns at ff). A second pair of sessions, at ss
+equal the sign-off's at that corner and mode (setup +1.616, +0.268 and
++11.322 ns at ss, hold +0.005 ns at ff). A second pair of sessions, at ss
 and ff under the shift constraints, lifted the case on ``scan_en``
 (``unset_case_analysis``), gave the pin an input delay of 0 from clk_core
-and took the worst setup and hold from it with ``report_checks -from``.
-The hold slack at ss was -2.22 ns into clk_core flops and -1.44 ns into
-hclk flops, and the setup slack +28.00 ns, which give the window above. A
-last session at ss under the 80 MHz functional constraints listed every
-endpoint from one clock into the other with ``find_timing_paths`` and found
-no clock gate's enable among them. A later release must repeat these
-sessions on its own build.
+and took the worst setup and hold from it with ``find_timing_paths -from``.
+The hold slack at ss was -1.94 ns into clk_core flops and +0.99 ns into hclk
+flops, and the setup slack +28.17 ns (clk_core), which give the window
+above. A last session at ss under the 80 MHz functional constraints listed
+every endpoint from one clock into the other with ``find_timing_paths`` and
+found no clock gate's enable among them. The reference pins of Clocks are
+those that the hand-off constraints name, the same in both grades'
+functional constraints and in the shift constraints, and the three sessions
+under the 80 MHz constraints timed them (``FIGURES_REFERENCE_SDC``). The
+same ten sessions on trial n6 (Release 1.6 run record, Trials), whose final
+DEF is the release build's byte for byte, gave the same figures to the
+digits printed. ``make integration-figures`` runs them on a build's own 80
+MHz sign-off. A later release must repeat these sessions on its own build.
 
 Shift mode
 ----------
 
 The block is tested by full scan on eight chains. Every flop is on one of
 them, and chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 3
-holds 1,322 flops and the other seven 1,321 each (the scan shift check of
+holds 1,390 flops and the other seven 1,389 each (the scan shift check of
 the release run, which shifted a 200-bit pattern through the whole length
 of every chain intact). Every chain starts
 and ends at a clk_core flop beside its scan pins. Chains 1 and 3 hold the
@@ -421,7 +438,7 @@ each way, and no chain ends on a synchronizer's first stage.
 Step                       test_mode    scan_en    Clocks and other inputs
 =========================  ===========  =========  ==========================================
 shift (load and unload)    1            1          both clock ports from the tester's one
-                                                   25 MHz clock, 1,322 cycles for the longest
+                                                   25 MHz clock, 1,390 cycles for the longest
                                                    chain, both resets held released
 capture                    1            0          one pulse of the same clock on both
                                                    ports, both resets held released,
@@ -443,35 +460,37 @@ under them, as its scan input is, so they time every path that a capture
 cycle uses, within and between the two trees, at 40 ns with both clocks from
 one source. The case also holds every clock gate open, so the gates' enables
 are timed only by the functional constraints, at the functional periods
-within each clock. No gate enable is reached from the other clock (a
-session under the 80 MHz functional constraints found none among the 1,757
-endpoints from hclk into clk_core and the 266 the other way). The shift constraints take 50 ps of hold
-uncertainty, and the two trees share no cell, so the constraints' on-chip
-variation counts in full on both. The tester must therefore drive
-``clk_core`` and ``hclk`` from its one clock with at most 50 ps of skew
-between the two pins at the block, in shift and in capture. The 50 ps is the
-whole hold uncertainty of the shift constraints, so any jitter between the
-two pins counts in it. With the 50 ps
-already taken, the worst hold between the domains under the shift
-constraints is +0.060 ns at ff, from ``u_config.commit_needed`` (clk_core)
-into the D input of the synchronizer ``u_ahb.u_needed_sync``'s first stage,
-and +0.123 ns from hclk into clk_core, into the D input of
-``u_config.channel_gen[0].window_q[120]`` (ff session under the shift
-constraints). The worst hold of the mode,
-+0.037 ns at ff, lies within hclk, on the scan hop from
-``u_ahb.coef_gen[1].word_q[6]`` to ``u_ahb.coef_gen[6].word_q[6]``.
+within each clock. No gate enable is reached from the other clock (a session
+under the 80 MHz functional constraints found none among the 1,757 endpoints
+from hclk into clk_core and the 266 the other way). The shift constraints
+take 50 ps of hold uncertainty, and the two trees share no cell, so the
+constraints' on-chip variation counts in full on both. The tester must
+therefore drive ``clk_core`` and ``hclk`` from its one clock with at most 50
+ps of skew between the two pins at the block, in shift and in capture. The
+50 ps is the whole hold uncertainty of the shift constraints, so any jitter
+between the two pins counts in it. With the 50 ps already taken, the worst
+hold between the domains under the shift constraints is +0.044 ns at ff,
+from the snapshot bit ``u_status.snap_data[92]`` (clk_core) into the D input
+of the count copy ``u_ahb.count_copy[92]``, and +0.237 ns from hclk into
+clk_core, from ``u_ahb.window_gen[5].word_q[21]`` into the D input of
+``u_config.channel_gen[1].window_q[53]`` (ff session under the shift
+constraints). The worst hold of the mode, +0.005 ns at ff, lies at an input,
+from ``ahb_hwrite`` into ``u_ahb.early_write``. Between registers it is
++0.057 ns within clk_core, from ``u_status.counter_gen[1].count_q[12]`` to
+``u_status.snap_data[44]``, and +0.060 ns within hclk, on the scan hop from
+``u_ahb.coef_gen[29].word_q[23]`` to ``u_ahb.coef_gen[26].word_q[23]``.
 
 Because ``scan_en`` and ``test_mode`` are held by case analysis, their own
 delay to the flops is not timed by the block's constraints. Timed apart
 under the shift constraints, with the case on ``scan_en`` lifted and the pin
 given an input delay of 0 from the tester's clock, ``scan_en`` reaches the
-scan flops from 0.58 to 13.12 ns after its pin at ss (0.20 to 4.57 ns at ff).
-A change of ``scan_en`` must therefore reach the pin between 2.3 ns and
-28.0 ns after a rising edge of the tester's clock at the block, which holds
+scan flops from 0.94 to 13.11 ns after its pin at ss (0.34 to 4.55 ns at ff).
+A change of ``scan_en`` must therefore reach the pin between 2.0 ns and
+28.1 ns after a rising edge of the tester's clock at the block, which holds
 at ss and ff in both trees (second pair of sessions in Measurement
 sessions). ``test_mode`` stays at 1 through shift and capture. No capture
-cycle was simulated with both domains (Release 1.5 run record, What failed
-or went unchecked).
+cycle has been simulated with both domains (Release 1.5 run record, What
+failed or went unchecked).
 
 Power and IR drop
 -----------------
@@ -482,13 +501,13 @@ for each grade's configuration.
 ===========================================  ==================  ==================
 Figure                                       80 MHz              90 MHz
 ===========================================  ==================  ==================
-power at the workload                        96.30 mW            102.06 mW
+power at the workload                        96.73 mW            102.52 mW
 eight SRAMs                                  60.42 mW            61.89 mW
-clock networks                               13.095 mW           14.586 mW
-registers                                    17.89 mW            20.10 mW
-other logic                                  4.89 mW             5.48 mW
-static IR drop, VDD                          0.042% (0.76 mV)    0.048% (0.86 mV)
-static IR drop, VSS                          0.036% (0.64 mV)    0.040% (0.72 mV)
+clock networks                               13.343 mW           14.843 mW
+registers                                    18.00 mW            20.21 mW
+other logic                                  4.97 mW             5.57 mW
+static IR drop, VDD                          0.041% (0.74 mV)    0.046% (0.83 mV)
+static IR drop, VSS                          0.030% (0.53 mV)    0.033% (0.60 mV)
 ===========================================  ==================  ==================
 
 The power is that of the bench's workload run (one photon a channel a cycle
@@ -496,7 +515,8 @@ on all four channels) in functional mode at tt_025C_1v80 with the extracted
 parasitics, with clk_core at 12.5 ns or 11.111 ns by configuration and hclk
 at 20 ns. Its activity comes from a run without cell delays, so glitch power
 is left out. Both power goals of the 80 MHz product (125 mW in all, 13.5 mW
-in the clock networks) are met. Each SRAM is counted at its typical view's
+in the clock networks) are met, the clock networks' by 0.157 mW (the goals
+check of the 80 MHz run). Each SRAM is counted at its typical view's
 power at the workload plus 6.0 mW that the limits add to each SRAM (7.55 mW
 a macro at 80 MHz). The partition's targets take 6 mW as an SRAM's power at
 full activity, so adding it to the view's own power makes the SRAM share of
@@ -522,14 +542,14 @@ pins, as stated above.
 Sign-off
 --------
 
-Release 1.5 is signed off at both grades. On the release run the sign-off
-command passed for the 80 MHz product with its power goals (SIGNOFF PASS, 30
-checks) and for the 90 MHz grade (SIGNOFF PASS, 29 checks), and the release
-bars passed for each (``signoff run --release``, 31 and 30 checks). The
-project's rules report, clock report, scan shift and four-state checks
-passed, and the views were read back at both grades (Release 1.5 run
-record). The figures of Measurement sessions are not part of any sign-off
-check.
+Release 1.6 is signed off at both grades. On the release run the sign-off
+command passed for the 80 MHz product with its power goals (SIGNOFF PASS, 29
+checks) and for the 90 MHz grade (SIGNOFF PASS, 28 checks). In both runs
+the comparison with the locked limits did not apply, because the build
+found no lock file to compare with. The project's rules
+report, clock report, scan shift and four-state checks passed, and the
+views were read back at both grades (Release 1.6 run record). The figures
+of Measurement sessions are not part of any sign-off check.
 
 Changes by release
 ------------------
@@ -540,6 +560,20 @@ from the release before.
 =======  =========  ==================================================================
 Release  Commit     What changed for a parent
 =======  =========  ==================================================================
+1.6      f9e799e    Release 1.5's ports, pins, outline, supplies, grades and
+                    constraints, with new RTL in three units: a four-entry output FIFO
+                    (Interface, Image stream), address phases held while the slave
+                    wakes (Interface, Resets) and sync tracker fixes (Interface, Sync
+                    tracker), laid out anew from synthesis with 27 hold buffers in
+                    place of 7. hclk reaches its registers later (mean 3.617 ns in
+                    place of 3.356 ns at ss, latest sink 4.011 ns in place of 3.745
+                    ns), its port skew is 0.447 ns in place of 0.337 ns, and
+                    clk_core's mean at ss is 3.043 ns in place of 3.053 ns. The
+                    reference pins are new. The tightest port at 90 MHz is
+                    ``fe_det_gate[0]`` (0.700 ns), and AHB input hold is 0.005 ns. The
+                    chains hold up to 1,390 flops in place of 1,322, and ``scan_en``
+                    must change 2.0 to 28.1 ns after the tester's edge in place of 2.3
+                    to 28.0 ns.
 1.5      c5e5684    Release 1.4's netlist, function, ports, pins, outline, supplies
                     and grades, laid out anew with 7 hold buffers in place of 3,178.
                     The hclk count-copy branch arrives earlier than the rest of hclk

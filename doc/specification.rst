@@ -10,13 +10,13 @@ ends, and streams the corrected lines to the host link. The block is one level,
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, with clk_core at 80 MHz in the
 product and at 90 MHz in a faster speed grade of the same layout.
 
-This specification describes the design as built at release 1.5. The ports,
+This specification describes the design as built at release 1.6. The ports,
 registers and the behaviour seen at them are in Interface, the unit boundaries
 in Units, and the hand-off views and figures that chip integration uses in
 the Integration notes. The targets are those of the Mallet-PIE partition
 hand-off sheet, held in the sign-off limits. Each release's analysis, trials
 and open points are in its run record, and Changes by release lists them.
-Figures of the layout are from the release 1.5 run unless another run is
+Figures of the layout are from the release 1.6 run unless another run is
 named.
 
 Function
@@ -209,7 +209,7 @@ has it. The die was sized so that macros, standard cells with scan, and taps
 fill 45% of the core, and it is 1.6:1 to within one site in width. The core
 keeps margins of ten sites at the west and east edges and two rows at the
 south and north edges, so the core alone is slightly wider than 1.6:1.
-Release 1.5 fills 44.9% of the core at the floorplan and 46.1% at the end.
+Release 1.6 fills 45.2% of the core at the floorplan and 46.5% at the end.
 
 The eight macros are turned a quarter and stand in two rows of four. Turned,
 every met4 signal pin of the macro lies in one of two bands 1.06 um wide,
@@ -263,8 +263,8 @@ slot, and legalization settles the rest, so that the front end's 8.1 ns
 budgets are spent outside the block. Fixed before global placement, these
 registers had moved the placement enough to raise the clk_core insertion by
 0.25 ns, to 3.55 ns, before trial t16 placed them after global placement
-(Release 1.3 run record, Trials). In release 1.5 they stand at most 38.3 um
-from their pins.
+(Release 1.3 run record, Trials). In release 1.6 they stand at most 35.7 um
+from their pins after placement (the floorplan check).
 
 Power grid
 ----------
@@ -283,17 +283,18 @@ Static drop is at most 2% of the supply on each rail at the workload's power,
 with 6 mW for each SRAM, the partition's figure for an SRAM at full activity.
 The sign-off adds the 6 mW to each SRAM's own typical power, so the SRAMs'
 share of the drop that it reads is a bound. The drop as a whole is not,
-since the activity leaves out glitch power and the feeds are ideal. The release 1.5 run read 0.042% at 80 MHz and
-0.048% at 90 MHz on the worst rail, with every met5 supply pin taken as a
-feed, so the grid's pitch is set by the reserved tracks and the macro stripes
-rather than by the drop. The chip's own feeds add to this figure
-(Integration notes, Power and IR drop).
+since the activity leaves out glitch power and the feeds are ideal. The
+release 1.6 run read 0.041% at 80 MHz and 0.046% at 90 MHz on the worst
+rail, with every met5 supply pin taken as a feed, so the grid's pitch is
+set by the reserved tracks and the macro stripes rather than by the drop.
+The chip's own feeds add to this figure (Integration notes, Power and IR
+drop).
 
 Clock trees
 -----------
 
-clk_core reaches 8,508 register and latch clock pins and the 16 SRAM clock
-pins (the clock report of the release 1.5 run). Its farthest sink is about
+clk_core reaches 9,033 register and latch clock pins and the 16 SRAM clock
+pins (the clock report of the release 1.6 run). Its farthest sink is about
 3.1 mm from the pin by the floorplan's geometry, so its trunk is placed
 by the flow's own script, not by the tree builder, from
 ``sky130_fd_sc_hd__clkbuf_16`` buffers about one every 600 um, to keep
@@ -350,8 +351,9 @@ trunk pin gets a via stack from li1 to met3 over the pin, on tracks inside
 the cell, and while the router works thin met1 and met2 fences stand on the
 edges of every cell on a trunk net, so that a trunk rises to met3 inside the
 cell whose pin it reaches. The ECO holds the trunk nets that keep their wires
-while it routes the rest. Release 1.5 has 771 trunk nets with 82.5 mm of wire
-on met3 and 59.9 mm on met4 (Integration notes, Clocks).
+while it routes the rest. Release 1.6 has 893 trunk nets with 105.4 mm of
+wire on met3 and 68.5 mm on met4 (the rules report of the release 1.6 run,
+Integration notes, Clocks).
 
 Antenna repair treats the trunks apart, since they are under dont_touch from
 the tree on. A trunk net whose end is a small delay cell or leaf is routed
@@ -390,7 +392,10 @@ flow places them as follows.
   branch, and the limit came with trial u2 (Release 1.4 run record,
   Trials). It was six until release 1.6, whose placement then left gates
   on branches of their own with one or two loads, each a trunk run from the
-  corridor's foot (Release 1.6 run record, Clock power).
+  corridor's foot (Release 1.6 run record, Clock power). With eight the
+  release draws 13.34 mW of clock power at 80 MHz against the goal of
+  13.5 mW, where six gave 13.497 mW on the same RTL (trial n5, Release 1.6
+  run record, Trials).
 * Below a gate its registers are cut into taps as a column's are, and a
   gate of several taps drives them through a ``clkbuf_16`` beside it. A
   coefficient gate that drove its two taps itself took 0.93 ns at 0.66 ns of
@@ -439,7 +444,7 @@ on 476 um of one leaf's wire gave 141.7 ps at tt (trial u4, Release 1.4 run
 record, Trials). Below a branch whose mean arrival at ss is over 3.25 ns the
 tree's buffers go one size up, round by round, because the latest branch
 sets the delay that every other branch is padded to. The clock slew at tt
-is 137.6 ps in release 1.5, against the project's goal of 140 ps and the
+is 126.5 ps in release 1.6, against the project's goal of 140 ps and the
 limit of 150 ps.
 
 hclk
@@ -466,17 +471,17 @@ crossing head: the balance gives it no delay cells and takes out those ahead
 of it, so it keeps its own arrival. In functional mode the paths from
 clk_core are false for hold and bounded for setup without the clock
 arrivals, so only the count copies' own hclk paths (scan hops and the read
-multiplexer) pay for it, in both modes. hclk's port skew at ss, the largest distance of a port register from the
-mean, which the sign-off holds to 0.6 ns, is 0.337 ns in release 1.5 against
-0.169 ns in release 1.4.
-Over the whole tree hclk's late arrivals at ss run from 3.171 ns (the count
-copies) to 3.745 ns, a skew of 0.574 ns (Integration notes, Clocks). The
-specification sets hclk no limit of its own on insertion or on the whole
-tree's skew, and its latest sink lies beyond the 3.5 ns that clk_core is
-held to.
+multiplexer) pay for it, in both modes. hclk's port skew at ss, the largest
+distance of a port register from the mean, which the sign-off holds to
+0.6 ns, is 0.447 ns in release 1.6, against 0.337 ns in release 1.5 and
+0.169 ns in release 1.4. Over the whole tree hclk's late arrivals at ss run
+from 3.328 ns (the count copies) to 4.011 ns, a skew of 0.683 ns
+(Integration notes, Clocks). The specification sets hclk no limit of its own
+on insertion or on the whole tree's skew. Its latest sink lies beyond the
+3.5 ns that clk_core is held to, and its skew beyond clk_core's 0.6 ns.
 The crossing heads are a list of one gate, and the hclk synchronizers'
 first stages, which also capture from clk_core in shift mode, are not on it
-and keep four hold buffers.
+and keep six hold buffers.
 
 Balance
 ~~~~~~~
@@ -504,12 +509,18 @@ router's figure by 3 ps, so the difference is in the capacitance (Release
 3.35 ns and 0.50 ns, which keep 0.15 ns and 0.10 ns under the limits, and
 the clock report judges the limits themselves. These two margins were set
 with the offsets in release 1.1 and are not derived from a measurement.
+Release 1.6 shows the offsets short. After its last round the ECO read
+3.249 ns and 0.269 ns on the router's extraction and printed 3.349 ns of
+insertion, within its aim, where the clock report reads 3.371 ns and
+0.357 ns. Sign-off's extraction therefore reads this tree 0.122 ns later
+and its skew 0.088 ns wider. The insertion lies 21 ps over its aim, and
+both stay under the limits.
 
 The balance sees the heads of the branches, not the gates' output and tap
 nets below them, so the latest clk_core sink can move with changes that do
 not touch it (Design review, V2). It moved between 3.34 and 3.57 ns over the
-trials of releases 1.4 and 1.5, and in release 1.5 it is
-``u_drain.word_gen[3].word_q[23]``, below a drain word gate. The launch and
+trials of releases 1.4 and 1.5, and in release 1.6 it is
+``u_drain.word_gen[3].word_q[16]``, below a drain word gate. The launch and
 capture branches of the gated groups of one clock are not balanced against
 each other. Their short paths part at the clock root, 0.49 ns into the tree
 at ss on release 1.4's build (Release 1.5 run record, Analysis), and needed no hold buffer on the routed wires once the ECO's balance
@@ -518,23 +529,25 @@ had settled.
 =================  ===============  ===============  ===============
 clk_core (ns)      ss               tt               ff
 =================  ===============  ===============  ===============
-insertion          3.343            1.890            1.259
-skew               0.316            0.216            0.163
+insertion          3.371            1.881            1.232
+skew               0.357            0.195            0.140
 =================  ===============  ===============  ===============
 
 These are the project's clock report on sign-off's parasitics in the release
-1.5 run, latest arrival and spread of the late arrivals over all 8,524
+1.6 run, latest arrival and spread of the late arrivals over all 9,049
 sinks. hclk's arrivals and both clocks' means at the port registers are in
 Integration notes, Clocks.
 
 Scan
 ----
 
-Every flop is on one of eight scan chains, seven of 1,321 flops and one of
-1,322 (the scan shift check of the release 1.5 run), from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Each chain
-starts and ends at the clk_core flops nearest the scan pins, 74 to 114 um
-from them in release 1.5. The other flops are cut by angle around the pins
-into balanced sectors and ordered in bands of 20 um radius, outward and back.
+Every flop is on one of eight scan chains, seven of 1,389 flops and one of
+1,390 (the scan shift check of the release 1.6 run), from ``scan_in[k]`` to
+``scan_out[k]`` on the south edge. Each chain starts and ends at the
+clk_core flops nearest the scan pins, 84 to 125 um from them after
+placement in release 1.6 (the floorplan check). The other flops are cut by
+angle around the pins into balanced sectors and ordered in bands of 20 um
+radius, outward and back.
 The hclk units are cut by angle into as few groups as fit in a chain, and
 each group goes whole to the chain whose sector holds its middle, so the
 hclk flops fill two chains, each of which passes from clk_core to hclk and
@@ -558,10 +571,16 @@ Hold repair
 Hold is repaired only where a path misses a margin that covers the
 difference between the extraction on which a stage judges hold and
 sign-off's, and every hold buffer that the routed wires show is not needed
-is taken out. Release 1.5 has 7 hold buffers in 7 chains, each needed at the
-margin on sign-off's parasitics: 3 on the count copies' scan hops in hclk
-and 4 on the hclk synchronizers' first stages (Release 1.5 run record,
-Before and after). Hold at ff is +0.037 ns.
+is taken out. Release 1.6 has 27 hold buffers in 27 chains, each needed at
+the margin on sign-off's parasitics, and 24 of them needed at 0 (the trim
+stage's summary of the release build). Of these, 12 stand between
+``ahb_haddr`` and the held address phase's registers, 6 on the count
+copies' scan hops in hclk, 6 on the hclk synchronizers' first stages, 2
+between ``scan_in`` pins and their chains' first flops, and 1 on a scan hop
+in the correction. Release 1.5 had 7, all on the count copies' scan hops and
+the synchronizers' first stages (Release 1.5 run record, Before and after).
+Hold at ff is +0.005 ns, on a path from ``ahb_hwrite`` into the held
+address phase.
 
 Hold margin
 ~~~~~~~~~~~
@@ -572,7 +591,11 @@ and sign-off's at ff. On the 2,426 hold-buffer chains' paths of release 1.4,
 sign-off read at most 0.0424 ns less hold slack than the layout's own
 extraction (median 0.009 ns less, at most 0.029 ns more), in both modes, so
 ``HOLD_MARGIN`` is 0.043 ns at every stage that judges hold on the router's
-extraction (Release 1.5 run record, Analysis).
+extraction (Release 1.5 run record, Analysis). A trial of release 1.6 shows
+that the margin does not bound every path. On the first layout of the new
+RTL sign-off read 0.071 ns less than the router's extraction on the paths
+from the AHB ports into the held address phase (Release 1.6 run record, Trim
+stage), and the trim stage covers such paths on sign-off's parasitics.
 
 Repair
 ~~~~~~
@@ -634,7 +657,9 @@ The first layout of release 1.6 left nine paths from the AHB ports into the
 held address phase's registers at -0.028 ns on sign-off's parasitics, where
 the router's extraction read +0.043 ns, because the capture clock there comes
 0.065 ns later on sign-off's parasitics than on the router's (Release 1.6 run
-record, Trim stage).
+record, Trim stage). In the release build the trim stage added no delay
+cell and took out no chain (trim log), and 12 hold buffers stand on those
+registers' address inputs (Hold repair).
 
 The trim counts a chain needed at the same margin, and holds the result to
 0 on sign-off's parasitics, the sign-off's bar, since the gap that the
@@ -660,8 +685,8 @@ Product rules
    reserved. Outside the macro outlines it is a routing blockage, and no block
    wire or pin lies on it.
 
-The rules report on the routed block checks all three. In release 1.5 it is
-clean on 771 trunk nets, with no block wire on a reserved track and every
+The rules report on the routed block checks all three. In release 1.6 it is
+clean on 893 trunk nets, with no block wire on a reserved track and every
 padded cell padded.
 
 Layout measures
@@ -778,7 +803,8 @@ entries stop the correction at a stall of 3 cycles and four take stalls of up
 to 14 cycles that are each followed by three times as many ready cycles.
 ``stream_out`` now has four entries (Interface, Image stream states 12
 cycles), each behind its own clock gate, which opens on half as many pushes
-as with two.
+as with two (3.44% of the workload's cycles, Release 1.6 run record, Clock
+power).
 
 Held address phases (release 1.6). The slave took no address phase until it
 was awake, four hclk edges after ``hresetn`` rose, so with ``ahb_hready``
@@ -799,6 +825,9 @@ stamps cannot measure 253 cycles or more, so such a sequence predicts nothing
 to three cycles ahead), and a fired prediction expires when its next one
 passes. At 1 ps a unit the longest sequence is six cycles (Interface,
 Timestamps), so the stamps stay 8 bits.
+
+The locked bench passes unchanged on release 1.6 at both periods (the bench
+check of both sign-off runs).
 
 Changes by release
 ------------------
@@ -823,7 +852,9 @@ Release  Commit     Change in the design                                    Run 
 1.5      c5e5684    hold repaired at the 0.043 ns margin on routed wires,   Release 1.5 run record
                     the crossing head, the trim stage, ECO setup repair
                     to 0.04 ns; 7 hold buffers in place of 3,178
-1.6      RELEASE16  output FIFO of four pixels, held address phases after   Release 1.6 run record
+1.6      f9e799e    output FIFO of four pixels, held address phases after   Release 1.6 run record
                     hresetn, sync tracker fixes, delay cells in the trim
-                    stage for hold misses on sign-off's parasitics
+                    stage for hold misses on sign-off's parasitics,
+                    branches of up to eight hubs and gates; 27 hold
+                    buffers in place of 7
 =======  =========  ======================================================  ===========================

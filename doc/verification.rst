@@ -301,10 +301,13 @@ after a long unlocked stretch, and sequences of 252, 253, 250 to 260, 266,
 Mutants
 -------
 
-In the release 1.5 run, on the RTL that release 1.3 left and that has not
-changed since, the mutant check caught 28 of 30 drawn mutants and 18 of 20 in
-control logic, besides three proved equivalent, and the bench covered 99.6% of
-the RTL's lines and 98.6% of its branches. Survivors 14 (bit 2 of
+In the release 1.6 run the mutant check caught 28 of 30 drawn mutants and 18
+of 20 in control logic, the same survivors as on release 1.5's RTL, and the
+bench covered 98.8% of the RTL's lines (925 of 936) and 97.4% of its branches
+(370 of 380). Most lines and branches left out are those of the held address
+phase in ``ahb_regs``, which the locked bench never drives, since its master
+takes this slave's ``ahb_hreadyout`` as ``ahb_hready``; the block unit test
+covers them (Block and tracker units). Survivors 14 (bit 2 of
 the OUTSIDE_LINE increment stuck at 1) and 16 (port 1 of an SRAM selected in
 test mode) are not seen by the block bench, whose runs never have one to
 three photons outside a line and never drive test mode with the SRAMs in

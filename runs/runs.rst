@@ -466,3 +466,55 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.1%
+   * - trial n1: first version of release 1.6's RTL change (Release 1.6 run
+       record, Trials)
+     - before 777e838
+     - trim stage stopped at -0.028 ns hold on sign-off's parasitics; GDS with
+       the trim's delay cells
+     - +0.235 (90 MHz)
+     - 0
+     -
+     - +0.011 (ff)
+     - 0
+     - 0
+     - 46.5%
+   * - trial n2: held fields load until one is pending
+     - e6f592b
+     - GDS, partial sign-off
+     - +1.677 (80 MHz), +0.330 (90 MHz)
+     - 0
+     -
+     - +0.008 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - trial n3: n2's placement, clock branches of eight loads
+     - e6f592b, CLOCK_BRANCH_LOADS=8
+     - GDS, partial sign-off
+     - +1.612 (80 MHz)
+     - 0
+     -
+     - +0.004 (ff)
+     - 0
+     - 0
+     - 46.4%
+   * - trial n5: final RTL, branches of six loads
+     - eea6d2b
+     - GDS, partial sign-off
+     - +1.843 (80 MHz), +0.495 (90 MHz)
+     - 0
+     -
+     - +0.001 (ff)
+     - 0
+     - 0
+     - 46.5%
+   * - trial n6: final RTL, branches of eight loads
+     - eea6d2b, CLOCK_BRANCH_LOADS=8
+     - GDS, partial sign-off
+     - +1.616 (80 MHz), +0.268 (90 MHz)
+     - 0
+     -
+     - +0.005 (ff)
+     - 0
+     - 0
+     - 46.5%
