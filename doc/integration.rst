@@ -544,9 +544,11 @@ Sign-off
 
 Release 1.6 is signed off at both grades. On the release run the sign-off
 command passed for the 80 MHz product with its power goals (SIGNOFF PASS, 29
-checks) and for the 90 MHz grade (SIGNOFF PASS, 28 checks). In both runs
-the comparison with the locked limits did not apply, because the build
-found no lock file to compare with. The project's rules
+checks) and for the 90 MHz grade (SIGNOFF PASS, 28 checks), and the release
+bars passed for each (``signoff run --release``, 31 and 30 checks, the
+comparison with the locked limits included). In the first two runs that
+comparison did not apply, because the build found no lock file beside it.
+The project's rules
 report, clock report, scan shift and four-state checks passed, and the
 views were read back at both grades (Release 1.6 run record). The figures
 of Measurement sessions are not part of any sign-off check.

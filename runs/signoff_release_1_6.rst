@@ -27,11 +27,22 @@ configuration on the same build::
   READBACK PASS (80 MHz): worst slack difference 1.7 ps, worst port arc
         difference 9.4 ps
   READBACK PASS (90 MHz): the same
-RELEASE_BARS
+  signoff run --release, 80 MHz: SIGNOFF PASS mallet_pie: 31 passed
+        (record 20 of 20, faults 4 of 4)
+  signoff run --release, 90 MHz: SIGNOFF PASS mallet_pie_90: 30 passed
+        (record 20 of 20)
+  hold buffers 27 in 27 chains; needed at 0.043 ns: 27 buffers in 27 chains;
+        not needed: 0 buffers in 0 chains
+  chains whose paths would fail hold without them (slack under 0 on these
+        parasitics): 24
+
 
 The whole ``make signoff`` took 103 minutes with both sign-offs and the
-project's checks, and ``make handoff`` 3. The lock check was not applicable
-in ``make signoff`` because the clone had no lock folder beside it. The
+project's checks, ``make handoff`` 3, and the release bars 52 and 41 minutes
+for the two configurations. The lock check was not applicable in ``make
+signoff`` because the clone had no lock folder beside it; the release bars,
+run with one, passed it. ``make hold-buffers`` on the same build gives the
+last lines above. The
 release build's final DEF equals trial n6's byte for byte, and its trim
 stage took out no chain and added no delay cell.
 
