@@ -518,3 +518,24 @@ and taps. Records of the runs are beside this file.
      - 0
      - 0
      - 46.5%
+   * - release 1.6, clean checkout, 80 MHz with the power goals (Release 1.6 run
+       record)
+     - f9e799e
+     - GDS, sign-off, hand-off
+     - +1.616
+     - 0
+     -
+     - +0.005 (ff)
+     - 0
+     - 0
+     - 46.5%
+   * - release 1.6, the same layout at 90 MHz
+     - f9e799e
+     - sign-off, hand-off
+     - +0.268
+     - 0
+     -
+     - +0.005 (ff)
+     - 0
+     - 0
+     - 46.5%
