@@ -77,13 +77,13 @@ modulo 4.
 The average period is measured over blocks of 2^k consecutive intervals with
 *n* = 1, where k is ``TRACK.AVG_LOG2`` as it stands at the sync that starts the
 block, so that a change of AVG_LOG2 applies from the next block. *P* is the
-block's sum shifted right by its k, and is replaced when each block ends. A
-locked tracker ignores an interval with *n* above 1 for the average (the block
-goes on). The sync that loses lock takes no slot and starts no block. An
-unlocked tracker starts a block at its next sync, as slot 0, accepts every
-interval below 16,384 units as *n* = 1 into the block, restarts the block at a
-sync whose interval is 16,384 units or more, again as slot 0, and locks when
-the block ends, with *P* from it.
+block's sum shifted right by its k, at most 16,383, and is replaced when each
+block ends. A locked tracker ignores an interval with *n* above 1 for the
+average (the block goes on). The sync that loses lock takes no slot and starts
+no block. An unlocked tracker starts a block at its next sync, as slot 0,
+accepts every interval below 16,384 units as *n* = 1 into the block, restarts
+the block at a sync whose interval is 16,384 units or more, again as slot 0,
+and locks when the block ends, with *P* from it.
 
 Triggers and gates
 ------------------
@@ -92,26 +92,30 @@ Triggers and gates
 *k* is predicted to be captured, if in the cycle before it acquisition ran, the
 tracker was locked and the line entry enabled laser *k*. The prediction is the
 capture cycle of the last sync of slot *k* plus the number of cycles between
-the last two captures of slot 0 syncs as they stand when that sync is
-captured, so that a slot 0 sync counts its own capture. Only captures since
-the tracker last started a block while unlocked count, so after a lock the
-first trigger of each slot comes from its first capture at or after the
-block's second slot 0 capture. A sequence (the cycles between those two slot 0
-captures, taken in the order of the syncs, a missed sync's stand-in included)
-under three cycles or of 253 cycles or more predicts nothing, as does a slot 0
-capture that comes before the cycle of the stand-in ahead of it. A
-missed sync counts as captured in the cycle in which it was predicted, and its
-prediction of the next sync of its slot uses that number as it stands in that
-cycle. A capture of slot *k* in cycle *t* replaces the slot's prediction from
-cycle *t* + 3 on, because the tracker sees it two cycles late: a trigger that
-the earlier prediction places in cycle *t* + 1 or *t* + 2 still pulses. This
-happens only when the sync interval shortens abruptly.
+the last two captures of slot 0 syncs as they stand when that sync is captured,
+so that a slot 0 sync counts its own capture. Only captures since the tracker
+last started a block while unlocked count, so after a lock the first trigger of
+each slot comes from its first capture at or after the block's second slot 0
+capture. A sequence (the cycles between those two slot 0 captures, taken in the
+order of the syncs, a stand-in of the table's first row included) under three
+cycles or of 253 cycles or more predicts nothing, as does a slot 0 capture that
+comes before the cycle of a stand-in formed ahead of it. A missed sync counts
+as captured in the cycle in which it was predicted, and its prediction of the
+next sync of its slot uses the stand-in's sequence. A capture of slot *k* in
+cycle *t* replaces the slot's prediction from cycle *t* + 3 on, because the
+tracker sees it two cycles late: a trigger that the earlier prediction places
+in cycle *t* + 1 or *t* + 2 still pulses. This happens only when the sync
+interval shortens abruptly.
 
 The tracker sees a missed sync in the cycle after the capture of the sync that
 shows it (the revealing sync). For a missed sync predicted for cycle *p*, a
-sequence of *S* cycles and a revealing sync captured in cycle *r*, the
-triggers of the missed sync's slot follow these cases until the slot is
-captured again:
+sequence of *S* cycles and a revealing sync captured in cycle *r*, the triggers
+of the missed sync's slot follow these cases until the slot is captured again.
+The tracker forms a stand-in only in the table's first row, in cycle *p* - 1 or
+in *r* + 1 if that is later, with the sequence from slot 0 captures up to three
+cycles before, since it sees a capture two cycles late. A slot 0 capture that
+it sees by the cycle in which it would form a missed slot 0 sync's stand-in
+takes that stand-in's place.
 
 =======================================  ====================================================
 Case                                     Triggers of the missed sync's slot

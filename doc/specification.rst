@@ -793,32 +793,26 @@ so they keep the free clock too.
 Releases 1.4 and 1.5 change no RTL. The locked bench passes unchanged at
 both periods.
 
-Output FIFO (release 1.6). At LANES = 12 and the minimum line spacing the
-correction has no spare cycle, and it stops whole while its result register
-waits on a full FIFO. With two entries, ``img_ready`` low 3 of every 12 cycles
-(or one stall of 8 cycles at some phases) cost correction cycles at each line
-end, the drain fell behind, and a half was reused before its last pixels were
-read. A cycle model of the result register and the FIFO showed that two
-entries stop the correction at a stall of 3 cycles and four take stalls of up
-to 14 cycles that are each followed by three times as many ready cycles.
-``stream_out`` now has four entries (Interface, Image stream states 12
-cycles), each behind its own clock gate, which opens on half as many pushes
-as with two (3.44% of the workload's cycles, Release 1.6 run record, Clock
-power).
+Output FIFO (release 1.6). ``stream_out`` has four entries, each behind its
+own clock gate, which opens in 3.44% of the workload's cycles (Release 1.6 run
+record, Clock power). At LANES = 12 and the minimum line spacing the
+correction has no spare cycle and stops whole while its result register waits
+on a full FIFO; four entries absorb the stalls that Interface, Image stream
+states (at most 12 cycles, each followed by three times as many ready cycles)
+without a cycle of the correction lost.
 
-Held address phases (release 1.6). The slave took no address phase until it
-was awake, four hclk edges after ``hresetn`` rose, so with ``ahb_hready``
-driven by another slave an early transfer ended OKAY with no write and read
-data 0. An address phase is now sampled at its edge and held as pending two
-edges later, once the synchronized reset shows that ``hresetn`` was high at
-that edge, and the awake slave takes it in place of the bus (Interface,
-Resets). ``hresetn`` still reaches only its two-flop synchronizer.
+Held address phases (release 1.6). An address phase that completes before
+the slave is awake, four hclk edges after ``hresetn`` rises, is sampled at its
+edge and held as pending two edges later, once the synchronized reset shows
+that ``hresetn`` was high at that edge. The held fields load on each such
+phase until one is pending, and the awake slave takes the pending phase in
+place of the bus (Interface, Resets). ``hresetn`` reaches only its two-flop
+synchronizer.
 
-Sync tracker (release 1.6). A block now keeps the AVG_LOG2 of its first sync
-(``block_log2``), since the live value ended a block begun with a larger k
-at once and lost lock. A sequence of exactly three cycles fires in the cycle
-in which its capture is seen. The sync that loses lock is no capture, and it
-and every block begun while unlocked clear the slot 0 history and every armed
+Sync tracker (release 1.6). A block keeps the AVG_LOG2 of its first sync
+(``block_log2``). A sequence of exactly three cycles fires in the cycle in
+which its capture is seen. The sync that loses lock is no capture, and it and
+every block begun while unlocked clear the slot 0 history and every armed
 prediction, so no trigger counts cycles from before the block. The 8-bit
 stamps cannot measure 253 cycles or more, so such a sequence predicts nothing
 (``zero_old``, set at 253 because a stand-in can place the slot 0 capture up
@@ -827,7 +821,8 @@ passes. At 1 ps a unit the longest sequence is six cycles (Interface,
 Timestamps), so the stamps stay 8 bits.
 
 The locked bench passes unchanged on release 1.6 at both periods (the bench
-check of both sign-off runs).
+check of both sign-off runs). The defects that the three changes mend, and
+their tests, are in the Release 1.6 run record, Defects and tests.
 
 Changes by release
 ------------------
