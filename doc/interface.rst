@@ -108,23 +108,24 @@ in cycle *t* + 1 or *t* + 2 still pulses. This happens only when the sync
 interval shortens abruptly.
 
 The tracker sees a missed sync in the cycle after the capture of the sync that
-shows it (the revealing sync). For a missed sync predicted for cycle *p*, a
-sequence of *S* cycles and a revealing sync captured in cycle *r*, the triggers
-of the missed sync's slot follow these cases until the slot is captured again.
-The tracker forms a stand-in only in the table's first row, in cycle *p* - 1 or
-in *r* + 1 if that is later, with the sequence from slot 0 captures up to three
-cycles before, since it sees a capture two cycles late. A slot 0 capture that
-it sees by the cycle in which it would form a missed slot 0 sync's stand-in
-takes that stand-in's place.
+shows it (the revealing sync). For a missed sync predicted for cycle *p* and a
+revealing sync captured in cycle *r*, the triggers of the missed sync's slot
+follow these cases until the slot is captured again. The tracker forms a
+stand-in only in the table's first row, in cycle *p* - 1 or in *r* + 1 if that
+is later, with the sequence from slot 0 captures up to three cycles before,
+since it sees a capture two cycles late. A slot 0 capture that it sees by the
+cycle in which it would form a missed slot 0 sync's stand-in takes that
+stand-in's place. The missed sync's prediction lapses in the first cycle *t*
+from *p* on in which *t* = *p* + *S* - 1, for the sequence *S* from slot 0
+captures up to *t* - 3.
 
-=======================================  ====================================================
+=======================================  =====================================================
 Case                                     Triggers of the missed sync's slot
-=======================================  ====================================================
-*r* at most *p* + *S* - 2                pulse in *p*, and in *p* + *S* from the stand-in
-*r* at *p* + *S* - 1 or later            pulse in *p*, then none; the stand-in's prediction
-                                         has passed
+=======================================  =====================================================
+*r* + 1 at most *t*                      pulse in *p*, and in *p* plus the stand-in's sequence
+*r* + 1 after *t*                        pulse in *p*, then none; the prediction has lapsed
 *p* before the tracker locked            none
-=======================================  ====================================================
+=======================================  =====================================================
 
 ``fe_det_gate[c]`` is gate bit *c* of the line
 entry in each cycle that follows a cycle in which acquisition ran, and 0
